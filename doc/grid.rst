@@ -1,0 +1,248 @@
+==========
+Power grid
+==========
+
+The cluster has one always-on rail pair, VDD and VSS, at 0.7 V. Supply enters
+only at flip-chip bumps over the whole die and runs down the top's grid to the
+tiles and SRAMs, whose own grids carry it to the cells. Static IR drop is judged
+for each level by sign-off, at the peak power of one workload, and the drops of
+the two levels add. This note tells you how the grid is built, how the drop is
+measured and mapped, and what the runs so far have measured.
+
+
+Bumps
+=====
+
+The bumps form a 50 um checkerboard of VDD and VSS, centred on the die. A bump
+carries VDD where its column and row numbers add up to an even number, and VSS
+elsewhere. On the current floorplan (614.3 x 530.3 um) this gives 12 columns
+and 11 rows from (32.15, 15.14) um, 132 bumps, 66 of each rail.
+
+Each bump has a 20 um pad over the M9 straps. The M9 straps of the two rails
+alternate 5 um apart, so two straps of the bump's own rail lie under every pad
+wherever it falls. Each bump is fed on these two straps at five points 4 um
+apart along them, ten feed points a bump and 660 a rail. The grid stage of the
+cluster writes the points to ``build/epc_cluster/bumps.toml``, and
+``make epc_cluster-bumps`` copies them to ``signoff/epc_cluster.bumps.toml``,
+where sign-off reads them as the supply sources. Run it again whenever the die
+or the grid changes.
+
+
+Layers and straps
+=================
+
+Widths and pitches are in um. The pitch is that of one rail, and VDD and VSS
+straps alternate within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 10 54
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Use
+   * - tile
+     - M1, M2
+     - 0.018
+     - row
+     - rails under every row, joined by vias
+   * - tile
+     - M5
+     - 0.12
+     - 2.7
+     - straps over the rails
+   * - tile
+     - M6
+     - 0.288
+     - 5.4
+     - straps, and the tile's supply pins
+   * - top
+     - M1, M2
+     - 0.018
+     - row
+     - rails under every row of the top's own cells
+   * - top
+     - M5
+     - 0.12
+     - 2.16
+     - straps over the top's rows
+   * - top
+     - M5
+     - 0.12
+     - 4.32
+     - straps over each SRAM, across its M4 supply pins
+   * - top
+     - M7
+     - 0.544
+     - 5.0
+     - straps over each tile, landing on its M6 straps
+   * - top
+     - M8
+     - 1.6
+     - 10
+     - wide straps, power only
+   * - top
+     - M9
+     - 1.6
+     - 10
+     - wide straps, power only, fed by the bumps
+
+The vias between M6 and M7 and between M5 and M8 have a cut pitch of
+0.078 um, and those between M8 and M9 0.114 um, because the default via arrays
+break the kit's cut spacing. The tile's grid is built by
+``flow/tile/pdn.tcl`` and the top's by ``flow/cluster/pdn.tcl``.
+
+
+IR budget and peak load
+=======================
+
+The specification (Power grid) limits the static drop on each rail to 3% of
+the supply at 1.25 times peak power and shares it out: 0.6% to the tile and
+2.4% to the top. Static drop is linear in current, so a drop at 1.25 times peak
+is exactly 1.25 times the drop at peak, and every map and figure at 1.25 x peak
+below is the peak result scaled by 1.25. Sign-off measures at peak, so its
+limits (``ir_drop_pct``) are 0.48% for the tile and 1.92% for the top.
+
+Sign-off does not add the levels. ``scripts/ir_maps.py`` does: it adds the
+worst drops of both levels on each rail at 1.25 times peak and fails when the
+sum is over 3%, or when a level or rail has no results. The sum takes the worst
+point of each level, wherever it lies, so it bounds the drop that any cell
+sees.
+
+Peak power comes from the testbench's sustained workload (test ``workload``):
+every lane of every tile is busy in every step for ten emulated clocks, every
+guard reads true, and the truth tables and link words are random. Sign-off
+takes the power between ``workload_start_ns`` and ``workload_end_ns``, the
+figures that the run prints once its pipeline is full and before it drains
+(the ``[power]`` window of each sign-off configuration), at the typical corner.
+
+Each of the 96 instruction SRAMs counts 2.0 mW at full read rate, which sign-off
+adds on top of the SRAM's Liberty view. The kit's view carries its own clock
+energy and leakage, so the build gives sign-off a copy of it without power
+groups (``build/epc_cluster/fakeram_256x128.lib``). The 2.0 mW is an estimate,
+since the abstract SRAMs carry no power data, so every IR figure of the top,
+which carries the SRAMs' current, is an estimate too.
+
+
+Measuring the drop
+==================
+
+Each level's drop comes from sign-off's ir check, which solves the grid with
+every cell's power and writes, for each rail, the voltage at every cell's
+supply terminal (``ir/NET.voltage.csv``) and the current in every grid branch
+(``ir/NET.current.csv``). The tile is measured alone, fed over its M6 supply
+pins. The top is measured from the bumps, with every tile drawing its own
+run's power at its pins.
+
+To measure the tile at peak, check with ``free -g`` that the machine is free,
+then run::
+
+    signoff run signoff/epc_tile.toml --only power,ir --out build/signoff_ir_tile
+
+The top's figures come from the whole sign-off of the routed cluster
+(``make epc_cluster-signoff``, out ``build/signoff_cluster``). Then::
+
+    make ir-maps
+
+writes the maps of both levels to ``build/ir_maps`` and prints the worst drop
+of each rail at both loads, the largest branch current, and the sum of the
+levels. ``make test-ir-maps`` shows that the check passes on the tile alone and
+fails on the test case ``tests/cases/ir_cluster_over_budget``, a top whose VDD
+drops 2.45% at peak.
+
+Each map shows one rail of one level, drawn from its terminals at about
+0.34 um a pixel for the tile, from black (no drop) to white (the top of the
+scale), with the scale in a bar at the right edge. Both maps of a rail share
+one scale, which ends just above the worst drop at 1.25 times peak, so that
+the higher load shows brighter.
+
+
+Measured figures
+================
+
+Drops are in percent of 0.7 V, worst point of the rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 14 12 42
+
+   * - Level
+     - Rail
+     - At peak
+     - At 1.25 x peak
+     - Share
+     - Run
+   * - tile
+     - VDD
+     - 0.172% (1.21 mV)
+     - 0.215% (1.51 mV)
+     - 0.6%
+     - ``build/signoff_ir_tile``
+   * - tile
+     - VSS
+     - 0.172% (1.21 mV)
+     - 0.215% (1.51 mV)
+     - 0.6%
+     - ``build/signoff_ir_tile``
+   * - top
+     - VDD
+     - not yet measured
+     - not yet measured
+     - 2.4%
+     - ``build/signoff_cluster`` (routed cluster)
+   * - top
+     - VSS
+     - not yet measured
+     - not yet measured
+     - 2.4%
+     - ``build/signoff_cluster`` (routed cluster)
+   * - sum
+     - both
+     - not yet measured
+     - not yet measured
+     - 3.0%
+     - ``make ir-maps`` on both runs
+
+The tile's run (``build/signoff_ir_tile``) measured 26.06 mW at TT over the
+window from 17,743 to 20,038 ns of the workload run. The worst point of VDD is
+the instruction input buffer ``input2733`` at (30.05, 67.77) um and that of VSS
+the hold buffer ``hold7671`` at (58.99, 67.50) um, both in the top rows along
+the north edge, where the instruction word's input and hold buffers are
+packed. The largest branch current is 0.15 mA, in the vias between the M5 and
+M6 straps. At 1.25 times peak the tile uses 0.215% of its 0.6% share.
+
+The run measured the routed tile that the whole sign-off run
+``build/signoff_tile`` judged. That run measured 0.095% at 4.46 mW, the power
+averaged over the whole workload run with its loading, and so understates the
+peak. The tile has been routed again since, with every instruction pin on M5,
+so you must repeat the tile's run on the current layout before these figures
+are used for the sum.
+
+The top's figures are not yet measured. They come from the whole sign-off run
+of the routed cluster (``make epc_cluster-signoff``, out
+``build/signoff_cluster``), and ``make ir-maps`` then adds them to the tile's.
+Until then ``make ir-maps`` fails, since a level has no results.
+
+Maps of the tile
+----------------
+
+.. figure:: images/tile_VDD_peak.png
+
+   Tile, VDD at peak (``build/signoff_ir_tile``), 0 to 2 mV. North is up.
+
+.. figure:: images/tile_VDD_125.png
+
+   Tile, VDD at 1.25 x peak, the peak map scaled by 1.25, 0 to 2 mV.
+
+.. figure:: images/tile_VSS_peak.png
+
+   Tile, VSS at peak (``build/signoff_ir_tile``), 0 to 2 mV.
+
+.. figure:: images/tile_VSS_125.png
+
+   Tile, VSS at 1.25 x peak, the peak map scaled by 1.25, 0 to 2 mV.
+
+The drop is spread thinly over the rails between the M5 straps, with its highest
+values along the north edge. The worst cell sees 1.5 mV at 1.25 times peak.
