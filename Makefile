@@ -1,0 +1,178 @@
+# isotherm-epc build
+
+.DEFAULT_GOAL := all
+BUILD := build
+THREADS := 4
+
+# ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Standard cells of one corner, LVT as base and SLVT beside it
+asap7_libs = $(foreach vt,LVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS_SS := $(call asap7_libs,SS)
+LIBS_TT := $(call asap7_libs,TT)
+LIBS_FF := $(call asap7_libs,FF)
+
+# Cells kept out of every netlist
+# Flops without a scan twin would survive the scan swap (DFFHQx4 has Q, the others are
+# negative-edge, asynchronous or latches). The smallest gates crowd the pins, as the platform says.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+# Synthesis maps to plain flops, and the layout swaps them for scan flops
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+TIE_LOW := TIELOx1_ASAP7_75t_L L
+PORT_BUFFER := BUFx2_ASAP7_75t_L
+SLVT_SHARE := 0.32
+
+include tools/tools.mk
+
+# Evaluation tile
+epc_tile_TOP := epc_tile
+epc_tile_RTL := rtl/clock_gate.sv rtl/epc_lane_read.sv rtl/epc_lane.sv rtl/epc_tile.sv
+epc_tile_PARAMS :=
+epc_tile_SDC := constraints/epc_tile.sdc
+epc_tile_KEEP := ICG*
+epc_tile_CLOCKS := clk
+epc_tile_SCAN_ENABLE := scan_en
+epc_tile_SCAN_OUTPUTS := scan_out
+TILE := $(BUILD)/epc_tile
+SCAN_SCRIPTS := flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+OPEN_SCRIPT := flow/common/open.tcl
+REPORT_SCRIPT := flow/common/report.tcl
+
+$(eval $(call synthesis,epc_tile))
+$(eval $(call layout_stage,epc_tile,2_1_floorplan,flow/tile/floorplan.tcl,1_synth.v,$(OPEN_SCRIPT)))
+$(eval $(call layout_stage,epc_tile,2_2_scan,flow/tile/scan.tcl,2_1_floorplan.odb,$(OPEN_SCRIPT) $(SCAN_SCRIPTS)))
+$(eval $(call layout_stage,epc_tile,3_pdn,flow/tile/pdn.tcl,2_2_scan.odb,$(OPEN_SCRIPT)))
+$(eval $(call layout_stage,epc_tile,4_place,flow/tile/place.tcl,3_pdn.odb,$(OPEN_SCRIPT) $(SCAN_SCRIPTS)))
+$(eval $(call layout_stage,epc_tile,5_cts,flow/tile/cts.tcl,4_place.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
+$(eval $(call layout_stage,epc_tile,6_grt,flow/tile/global_route.tcl,5_cts.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
+$(eval $(call layout_stage,epc_tile,7_route,flow/tile/route.tcl,6_grt.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
+$(eval $(call timing_view,epc_tile,flow/tile/views.tcl,7_route.odb,SS,$(LIBS_SS)))
+$(eval $(call timing_view,epc_tile,flow/tile/views.tcl,7_route.odb,TT,$(LIBS_TT)))
+$(eval $(call timing_view,epc_tile,flow/tile/views.tcl,7_route.odb,FF,$(LIBS_FF)))
+$(eval $(call equivalence,epc_tile,$(TILE)/eq_1_synth,$(TILE)/1_synth.v,$(TILE)/1_synth.stages))
+$(eval $(call equivalence,epc_tile,$(TILE)/eq_4_place,$(TILE)/4_place.v,$(TILE)/1_synth.stages))
+$(eval $(call equivalence,epc_tile,$(TILE)/eq_7_route,$(TILE)/7_route.v,$(TILE)/1_synth.stages))
+
+# Trial sizes of the tile, which set LANES
+TRIAL_LANES := 20 22 26 28
+define tile_trial
+epc_tile/lanes_$(1)_TOP := epc_tile
+epc_tile/lanes_$(1)_RTL := $(epc_tile_RTL)
+epc_tile/lanes_$(1)_PARAMS := LANES=$(1)
+epc_tile/lanes_$(1)_SDC := $(epc_tile_SDC)
+epc_tile/lanes_$(1)_KEEP := $(epc_tile_KEEP)
+$$(eval $$(call synthesis,epc_tile/lanes_$(1)))
+endef
+$(foreach lanes,$(TRIAL_LANES),$(eval $(call tile_trial,$(lanes))))
+
+$(TILE)/4_place.def $(TILE)/4_place.v: $(TILE)/4_place.odb
+	@test -f $@
+$(TILE)/7_route.def $(TILE)/7_route.v $(TILE)/7_route.spef: $(TILE)/7_route.odb
+	@test -f $@
+$(TILE)/views/epc_tile.lef: $(TILE)/views/epc_tile_SS.lib
+	@test -f $@
+
+# Routed tile with the cells' own layouts, merged by KLayout
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(TILE)/7_route.gds: $(TILE)/7_route.def flow/common/merge_gds.py
+	@echo "gds: $@, log in $(TILE)/logs/7_route_gds.log"
+	@klayout -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd def_file=$< -rd out=$@ \
+	    > $(TILE)/logs/7_route_gds.log 2>&1 || { tail -20 $(TILE)/logs/7_route_gds.log; exit 1; }
+
+# Picture of the routed tile, drawn by OpenROAD from the DEF and made small
+$(TILE)/epc_tile.png: $(TILE)/7_route.def flow/tile/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" INPUT=$< \
+	    OUTPUT=$(TILE)/reports/7_route.png openroad -exit -no_splash flow/tile/picture.tcl \
+	    > $(TILE)/logs/picture.log 2>&1 || { tail -20 $(TILE)/logs/picture.log; exit 1; }
+	@convert $(TILE)/reports/7_route.png -resize 600x $@
+
+.PHONY: all epc_tile epc_tile-synth epc_tile-floorplan epc_tile-place epc_tile-cts epc_tile-grt
+.PHONY: epc_tile-route epc_tile-gds epc_tile-views epc_tile-eq epc_tile-early epc_tile-sizes
+.PHONY: epc_tile-picture epc_tile-signoff clean-epc_tile
+epc_tile-synth: $(TILE)/1_synth.v
+epc_tile-floorplan: $(TILE)/2_2_scan.odb
+epc_tile-place: $(TILE)/4_place.def
+epc_tile-cts: $(TILE)/5_cts.odb
+epc_tile-grt: $(TILE)/6_grt.odb
+epc_tile-route: $(TILE)/7_route.def
+epc_tile-gds: $(TILE)/7_route.gds
+epc_tile-views: $(TILE)/views/epc_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/epc_tile_$(corner).lib)
+epc_tile-picture: $(TILE)/epc_tile.png
+epc_tile: epc_tile-gds epc_tile-views epc_tile-picture
+epc_tile-eq: $(TILE)/eq_1_synth/result.txt $(TILE)/eq_4_place/result.txt $(TILE)/eq_7_route/result.txt
+
+# Cells and area at each trial size, beside the RTL's own default
+epc_tile-sizes: $(TILE)/1_synth.v $(foreach lanes,$(TRIAL_LANES),$(TILE)/lanes_$(lanes)/1_synth.v)
+	@echo "default: $$(cat $(TILE)/1_synth.summary.txt)"
+	@for lanes in $(TRIAL_LANES); do echo "LANES=$$lanes: $$(cat $(TILE)/lanes_$$lanes/1_synth.summary.txt)"; done
+
+# Constraints and taps of the placed tile, before routing
+epc_tile-early: $(TILE)/4_place.def
+	signoff run signoff/epc_tile.toml --early $(TILE)/4_place.def --out $(BUILD)/signoff_early_tile
+
+# Whole sign-off of the routed tile; it takes half an hour and much of the memory
+epc_tile-signoff: $(TILE)/7_route.def $(TILE)/7_route.gds
+	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff_tile
+
+clean-epc_tile:
+	rm -rf $(TILE)
+
+# Bench runs on the RTL
+epc_tb_SIM_FILES := tb/epc_tb.f
+epc_tb_SIM_TOP := epc_tb
+epc_tb_SIM_TESTS := workload guards exchange stores load link control ring reset_core reset_ring bist bist_stuck
+$(eval $(call simulation,epc_tb))
+
+all: epc_tile epc_tile-eq
+
+-include flow/cluster/cluster.mk
+include scripts/checks.mk
+include tools/checks.mk
+
+# Continuous integration
+# The function checks of both levels run beside the flow; the checks of the layouts follow it.
+CI := $(BUILD)/ci
+.PHONY: ci ci-function-tile ci-function-cluster ci-flow ci-layout ci-checks ci-equivalence signoff
+
+ci-function-tile:
+	signoff run signoff/epc_tile.toml --only lock,design,bench,mutants --out $(CI)/function_tile
+
+ci-function-cluster:
+	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants --out $(CI)/function_cluster
+
+ci-flow: epc_tile epc_cluster
+
+ci-layout: ci-flow
+	signoff run signoff/epc_tile.toml --early $(TILE)/4_place.def --out $(CI)/early_tile
+	signoff run signoff/epc_tile.toml --only placement,macros,grid,routing,slack --out $(CI)/layout_tile
+	signoff run signoff/epc_cluster.toml --early $(CLUSTER)/4_place.def --out $(CI)/early_cluster
+
+ci-checks: ci-flow
+	$(MAKE) check-floorplan-tile check-floorplan-cluster check-vt test-checks
+
+ci-equivalence: ci-flow
+	$(MAKE) epc_tile-eq epc_cluster-eq test-equivalence
+
+ci:
+	$(MAKE) -j 3 ci-function-tile ci-function-cluster ci-flow
+	$(MAKE) ci-layout ci-checks ci-equivalence
+
+# Whole sign-off of every level, the tile first
+signoff: epc_tile epc_cluster
+	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff_tile
+	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff_cluster
