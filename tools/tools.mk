@@ -7,6 +7,8 @@ EQUIV := eqcheck
 
 # Skew bound of the tool's own tree builder, read by the cluster's clock tree stage
 CTS_TOOL_ARGS := -max_skew 40
+# Hold repair pads only the ends that miss the margin, read by the cluster's repair stages
+HOLD_TOOL_ARGS := -hold_missed_only
 
 space := $(subst ,, )
 comma := ,
@@ -47,7 +49,7 @@ endef
 # One stage of layout: $(1) level, $(2) stage, $(3) script, $(4) input file in the level's folder,
 # $(5) further files that the script reads
 define layout_stage
-$(call content_stamp,$(BUILD)/$(1)/stamps/$(2),$(3) $(5) $(BUILD)/$(1)/$(4) $($(1)_SDC) $(LIBS_SS) $(LIBS_FF),$(PNR) $(3) $($(1)_TOP) $(DONT_USE))
+$(call content_stamp,$(BUILD)/$(1)/stamps/$(2),$(3) $(5) $(BUILD)/$(1)/$(4) $($(1)_SDC) $(LIBS_SS) $(LIBS_FF),$(PNR) $(3) $($(1)_TOP) $(DONT_USE) $(CTS_TOOL_ARGS) $(HOLD_TOOL_ARGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -55,7 +57,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@DESIGN_NAME=$($(1)_TOP) BLOCK_DIR=$(BUILD)/$(1) INPUT=$(BUILD)/$(1)/$(4) OUTPUT=$(BUILD)/$(1)/$(2) \
 	SDC_FILE=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF="$(TECH_LEF)" \
 	CELL_LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" LIBS_SLOW="$(LIBS_SS) $($(1)_MACRO_LIBS_SS)" \
-	LIBS_FAST="$(LIBS_FF) $($(1)_MACRO_LIBS_FF)" DONT_USE="$(DONT_USE)" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+	LIBS_FAST="$(LIBS_FF) $($(1)_MACRO_LIBS_FF)" DONT_USE="$(DONT_USE)" CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" HOLD_TOOL_ARGS="$(HOLD_TOOL_ARGS)" \
 	$(PNR) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@test -f $$@
