@@ -5,7 +5,7 @@ epc_cluster_TOP := epc_cluster
 epc_cluster_RTL := $(filter-out rtl/epc_tile.sv rtl/epc_lane.sv rtl/epc_lane_read.sv,$(sort $(wildcard rtl/*.sv)))
 epc_cluster_SDC := constraints/epc_cluster.sdc
 epc_cluster_SHIFT_SDC := constraints/epc_cluster_shift.sdc
-epc_cluster_KEEP := ICG*
+epc_cluster_KEEP := ICG* INVx2_ASAP7_75t_L AO22x2_ASAP7_75t_L
 
 # Macro views: the placed tile's, and the SRAM's Liberty without its power groups, since sign-off
 # adds the specification's macro power on top of what a view carries
