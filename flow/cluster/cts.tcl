@@ -62,9 +62,13 @@ report_clock_latency -digits 3
 report_macros 5_cts_before_repair
 
 # Repair setup, then hold at both corners. The SRAM inputs need hold buffers at every corner,
-# since their only view is typical and carries its hold time into the fast corner.
+# since their only view is typical and carries its hold time into the fast corner. Hold repair
+# pads only the ends that miss the margin: padding every end up to it took 33,528 buffers on the
+# first routed cluster, 14,257 of them in front of scan inputs that already met hold. The option
+# is the tool's own, so it comes from the tool layer as HOLD_TOOL_ARGS.
+set hold_args [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_args
 detailed_placement
 check_placement
 global_connect

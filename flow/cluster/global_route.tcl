@@ -25,8 +25,10 @@ report_macros 6_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Hold repair pads only the ends that miss, as at the clock tree
+set hold_args [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
 if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold
+    repair_timing -hold {*}$hold_args
 }
 detailed_placement
 check_placement
