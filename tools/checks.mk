@@ -33,14 +33,14 @@ FLAT_CLUSTER := $(BUILD)/epc_cluster
 FLAT_MODES := func=constraints/epc_cluster.sdc shift=constraints/epc_cluster_shift.sdc
 # The routed cluster once its SPEF exists, else its latest database with wires estimated, and
 # clocks ideal until it has a tree
-FLAT_CLUSTER_SPEF ?= $(wildcard $(FLAT_CLUSTER)/7_route.spef)
+FLAT_CLUSTER_SPEF ?= $(wildcard $(FLAT_CLUSTER)/$(CLUSTER_FINAL).spef)
 FLAT_CLUSTER_DB ?= $(lastword $(wildcard $(addprefix $(FLAT_CLUSTER)/,4_place.odb 5_cts.odb 6_grt.odb)))
 FLAT_CLUSTER_TREE ?= $(if $(filter %/4_place.odb,$(FLAT_CLUSTER_DB)),0,1)
 FLAT_ENV := PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" \
     LIBS_FF="$(LIBS_FF)" MACRO_LIBS=$(FLAT_CLUSTER)/fakeram_256x128.lib TOP=epc_cluster \
-    TOP_NETLIST=$(FLAT_CLUSTER)/7_route.v TOP_SPEF=$(FLAT_CLUSTER_SPEF) TOP_DB=$(FLAT_CLUSTER_DB) \
+    TOP_NETLIST=$(FLAT_CLUSTER)/$(CLUSTER_FINAL).v TOP_SPEF=$(FLAT_CLUSTER_SPEF) TOP_DB=$(FLAT_CLUSTER_DB) \
     TOP_CLOCK_TREE=$(FLAT_CLUSTER_TREE) BLOCK=epc_tile BLOCK_NETLIST=$(FLAT_TILE)/7_route.v \
-    BLOCK_SPEF=$(FLAT_TILE)/7_route.spef
+    BLOCK_SPEF=$(FLAT_TILE)/7_route.spef $(CLOCK_TREE_LIMITS)
 
 .PHONY: flat-timing test-flat-timing
 
