@@ -9,8 +9,8 @@ tile_views = "build/epc_tile/views"
 
 [files]
 synth = "build/epc_cluster/1_synth.v"
-def = "build/epc_cluster/7_route.def"
-gds = "build/epc_cluster/7_route.gds"
+def = "build/epc_cluster/8_eco.def"
+gds = "build/epc_cluster/8_eco.gds"
 
 [[mode]]
 name = "func"

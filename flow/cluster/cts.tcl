@@ -52,6 +52,125 @@ unset_dont_touch [get_cells $sram_buffers]
 detailed_placement
 estimate_parasitics -placement
 
+# Balance the ring clock's tree with the core clock's in shift mode. There both clock muxes pass
+# scan_clk, and the chains and the bridge's paths run between the two trees; the first routed
+# cluster clocked the ring registers 286 ps before the core registers that they feed, and its
+# flat shift timing missed hold by that much. In functional mode the two clocks are asynchronous
+# and their paths are bounded without clock latency, so the delay changes nothing there. A chain
+# of delay cells between the ring clock mux and its tree takes up the difference at the slow
+# corner; the first two cells measure the delay of one.
+proc ring_delay_chain {count} {
+    set block [ord::get_db_block]
+    set mux_output [[$block findInst u_ring_clock_mux.u_mux] findITerm Y]
+    set root [$mux_output getNet]
+    # Take out an earlier chain, and join the tree to the mux again
+    foreach inst [$block getInsts] {
+        if {[string match ring_clock_delay_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+        }
+    }
+    set tail [$block findNet ring_clock_delay_tail]
+    if {$tail ne "NULL"} {
+        foreach iterm [$tail getITerms] {
+            $iterm disconnect
+            $iterm connect $root
+        }
+        odb::dbNet_destroy $tail
+    }
+    foreach net [$block getNets] {
+        if {[string match ring_clock_delay_net_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    if {$count == 0} {
+        return
+    }
+    # Move the tree's first cells to a tail net, and chain the delay cells from the mux to it
+    set tail [odb::dbNet_create $block ring_clock_delay_tail]
+    $tail setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tail
+        }
+    }
+    set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    set location [[$block findInst u_ring_clock_mux.u_mux] getLocation]
+    set previous $root
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [odb::dbInst_create $block $master ring_clock_delay_$index]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $previous
+        if {$index == $count - 1} {
+            set next $tail
+        } else {
+            set next [odb::dbNet_create $block ring_clock_delay_net_$index]
+            $next setSigType CLOCK
+        }
+        [$cell findITerm Y] connect $next
+        $cell setDoNotTouch 1
+        set previous $next
+    }
+}
+
+# The registers of each tree, found in functional mode, where each tree has its own clock
+proc standard_cell_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni {epc_tile fakeram_256x128}} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set ::core_clock_pins [standard_cell_clock_pins core_clk]
+set ::ring_clock_pins [standard_cell_clock_pins ring_clk]
+puts "cts: [llength $::core_clock_pins] core and [llength $::ring_clock_pins] ring register clock pins"
+
+# Mean late arrival of scan_clk at the core registers less that at the ring registers, in shift
+# mode at the slow corner. The session keeps the functional constants unless they are taken off:
+# scan_clk is held low there, which would block the shift clock.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+proc ring_clock_lag {} {
+    estimate_parasitics -placement
+    return [expr {[mean_arrival $::core_clock_pins] - [mean_arrival $::ring_clock_pins]}]
+}
+set ::clock_tree_built 1
+unset_case_analysis [get_ports scan_clk]
+read_sdc constraints/epc_cluster_shift.sdc
+set_propagated_clock [all_clocks]
+set lag [ring_clock_lag]
+ring_delay_chain 2
+set lag_after [ring_clock_lag]
+puts [format "cts: ring registers %.1f ps ahead of the core registers in shift, with two delay cells %.1f ps" $lag $lag_after]
+set cell_delay [expr {($lag - $lag_after) / 2.0}]
+if {$cell_delay <= 0} {
+    error "cts: two delay cells did not delay the ring clock's tree"
+}
+set cells [expr {max(0, round($lag / $cell_delay))}]
+ring_delay_chain $cells
+# One cell more or less where that leaves the trees closer
+set left [ring_clock_lag]
+set step [expr {$left > 0 ? 1 : -1}]
+if {$cells + $step >= 0} {
+    ring_delay_chain [expr {$cells + $step}]
+    if {abs([ring_clock_lag]) < abs($left)} {
+        incr cells $step
+    } else {
+        ring_delay_chain $cells
+    }
+}
+puts [format "cts: %d delay cells of %.1f ps in front of the ring clock's tree, %.1f ps left in shift" \
+    $cells $cell_delay [ring_clock_lag]]
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -69,6 +188,19 @@ report_macros 5_cts_before_repair
 set hold_args [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
 repair_timing -setup
 repair_timing -hold -hold_margin 5 {*}$hold_args
+
+# Hold in shift mode too, where scan_clk clocks both trees: the chain links and the bridge's
+# paths between the ring and core registers are timed only there. Then back to functional mode.
+# The session keeps the functional constants unless they are taken off: scan_clk is held low
+# there, which would block the shift clock
+unset_case_analysis [get_ports scan_clk]
+read_sdc constraints/epc_cluster_shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "cts: shift mode hold %.1f ps before repair" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin 5 {*}$hold_args
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 global_connect

@@ -1,4 +1,4 @@
-# Tile views for the cluster
+# Views of a routed level for the level above: a timing model of one corner, and the abstract
 
 source flow/common/open.tcl
 set views $::env(BLOCK_DIR)/views

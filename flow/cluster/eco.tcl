@@ -1,0 +1,118 @@
+# Cluster hold ECO on the routed database
+#
+# The routed cluster misses hold at a few ends at the fast corner on extracted wires, where the
+# global route's estimates met it. This stage times the routed layout on its extraction, pads
+# only the ends that miss, legalizes the new cells, and routes again the nets whose pins changed
+# or moved; the rest of the wiring stays.
+
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/cluster/macro_report.tcl
+set reports $::env(BLOCK_DIR)/reports
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set block [ord::get_db_block]
+
+# Time the routed layout on its own extraction at both corners
+set routed_spef [file rootname $::env(INPUT)].spef
+read_spef -corner slow $routed_spef
+read_spef -corner fast $routed_spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: hold before %.1f ps, setup %.1f ps" $hold_before [sta::worst_slack -max]]
+
+# Each net's pins and the places of their cells, to find the nets that the repair touches
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+remove_fillers
+set before [net_signatures $block]
+global_route -start_incremental
+
+# Pad the ends that miss hold by a small margin; the option that leaves the other ends alone is
+# the tool's own, and comes from the tool layer as HOLD_TOOL_ARGS
+set hold_args [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
+if {$hold_before < 3} {
+    repair_timing -hold -hold_margin 3 {*}$hold_args
+}
+# The same in shift mode, where scan_clk clocks the ring and core trees alike
+# The session keeps the functional constants unless they are taken off: scan_clk is held low
+# there, which would block the shift clock
+unset_case_analysis [get_ports scan_clk]
+read_sdc constraints/epc_cluster_shift.sdc
+set_propagated_clock [all_clocks]
+set shift_hold_before [sta::worst_slack -min]
+puts [format "eco: shift mode hold before %.1f ps" $shift_hold_before]
+if {$shift_hold_before < 3} {
+    repair_timing -hold -hold_margin 3 {*}$hold_args
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement
+
+# Take the wires off every net whose pins changed or whose cells moved, so that both routers
+# route them again
+set after [net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental
+
+file delete $reports/8_eco_drc.rpt
+detailed_route -output_drc $reports/8_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+if {![file exists $reports/8_eco_drc.rpt]} {
+    error "eco: the router wrote no report of violations"
+}
+set channel [open $reports/8_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "eco: $violations violations left"
+
+filler_placement $fillers
+global_connect
+check_placement
+
+# Write the layout ahead of extraction, which drops the router's patches from the database
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+write_verilog -remove_cells $fillers $::env(OUTPUT).v
+
+# Time the extracted layout at both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT).spef
+read_spef $::env(OUTPUT).spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage 8_eco
+report_macros 8_eco
+
+set channel [open $::env(OUTPUT).summary.txt a]
+puts $channel [format "router violations %d, nets routed again %d, hold before %.1f ps, shift hold before %.1f ps" \
+    $violations $touched $hold_before $shift_hold_before]
+close $channel
