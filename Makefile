@@ -34,6 +34,11 @@ TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 TIE_LOW := TIELOx1_ASAP7_75t_L L
 PORT_BUFFER := BUFx2_ASAP7_75t_L
 SLVT_SHARE := 0.32
+# Limits of the cluster's core clock tree across the hierarchy, by corner, in ps (specification,
+# Clock trees): skew of the late arrivals at the registers of the top and the tiles, and their
+# mean insertion delay
+CLOCK_TREE_LIMITS := MAX_SKEW_SS=90 MAX_SKEW_TT=70 MAX_SKEW_FF=60 \
+    MAX_INSERTION_SS=750 MAX_INSERTION_TT=550 MAX_INSERTION_FF=450
 
 include tools/tools.mk
 
@@ -59,9 +64,9 @@ $(eval $(call layout_stage,epc_tile,4_place,flow/tile/place.tcl,3_pdn.odb,$(OPEN
 $(eval $(call layout_stage,epc_tile,5_cts,flow/tile/cts.tcl,4_place.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
 $(eval $(call layout_stage,epc_tile,6_grt,flow/tile/global_route.tcl,5_cts.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
 $(eval $(call layout_stage,epc_tile,7_route,flow/tile/route.tcl,6_grt.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
-$(eval $(call timing_view,epc_tile,flow/tile/views.tcl,7_route.odb,SS,$(LIBS_SS)))
-$(eval $(call timing_view,epc_tile,flow/tile/views.tcl,7_route.odb,TT,$(LIBS_TT)))
-$(eval $(call timing_view,epc_tile,flow/tile/views.tcl,7_route.odb,FF,$(LIBS_FF)))
+$(eval $(call timing_view,epc_tile,flow/common/views.tcl,7_route.odb,SS,$(LIBS_SS)))
+$(eval $(call timing_view,epc_tile,flow/common/views.tcl,7_route.odb,TT,$(LIBS_TT)))
+$(eval $(call timing_view,epc_tile,flow/common/views.tcl,7_route.odb,FF,$(LIBS_FF)))
 $(eval $(call equivalence,epc_tile,$(TILE)/eq_1_synth,$(TILE)/1_synth.v,$(TILE)/1_synth.stages))
 $(eval $(call equivalence,epc_tile,$(TILE)/eq_4_place,$(TILE)/4_place.v,$(TILE)/1_synth.stages))
 $(eval $(call equivalence,epc_tile,$(TILE)/eq_7_route,$(TILE)/7_route.v,$(TILE)/1_synth.stages))
@@ -143,6 +148,31 @@ all: epc_tile epc_tile-eq
 -include flow/cluster/cluster.mk
 include scripts/checks.mk
 include tools/checks.mk
+
+# Hand-off views of both levels: layout, abstract, timing models of the three corners, routed
+# netlist, extracted wires and the constraints of both modes, with their digests
+HANDOFF := $(BUILD)/handoff
+# $(1) level, $(2) its last stage, $(3) its constraints
+define handoff_level
+$(HANDOFF)/$(1)/SHA256SUMS: $(BUILD)/$(1)/$(2).gds $(BUILD)/$(1)/views/$(1).lef \
+    $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/$(2).v \
+    $(BUILD)/$(1)/$(2).spef $(3)
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/$(2).gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $$(@D)/
+	cp $(BUILD)/$(1)/$(2).v $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/$(2).spef $$(@D)/$(1).spef
+	cp $(3) $$(@D)/
+	cd $$(@D) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS
+endef
+$(eval $(call handoff_level,epc_tile,7_route,constraints/epc_tile.sdc constraints/epc_tile_shift.sdc))
+$(eval $(call handoff_level,epc_cluster,$(CLUSTER_FINAL),constraints/epc_cluster.sdc constraints/epc_cluster_shift.sdc))
+
+.PHONY: handoff
+handoff: $(HANDOFF)/epc_tile/SHA256SUMS $(HANDOFF)/epc_cluster/SHA256SUMS
+
+all: handoff
 
 # Continuous integration
 # The function checks of both levels run beside the flow; the checks of the layouts follow it.

@@ -777,6 +777,53 @@ The inside of the tile therefore has 0.900 - 0.40 - 0.027 = 0.473 ns from
 own port budgets are given in *Cluster interface*.
 
 
+Clock trees
+-----------
+
+The tile has one tree from ``clk`` through its 24 lane clock gates. Its
+insertion delay, about 0.2 ns at SS, goes into the tile's timing views as the
+clock tree path, and the cluster's tree reaches each tile's ``clk`` pin that
+much ahead of the top's own registers.
+
+At the cluster, one tree starts at each clock mux. The core tree reaches the
+top's registers, the eight tiles' clock pins and the 96 SRAM clock pins, each
+SRAM behind a buffer of its own beside its pin, so that it is balanced with
+the registers like a clock gate's branch. The ring tree reaches the ring
+node's registers and the ring side of the bridge.
+
+In mode ``shift`` both muxes pass ``scan_clk``, and the scan chains and the
+bridge's paths run between the two trees. A chain of delay cells between the
+ring clock mux and the ring tree therefore makes the ring registers' mean
+arrival of ``scan_clk`` equal to the core registers' at SS, within one delay
+cell. In mode ``func`` the two clocks are asynchronous and every path between
+them is bounded without clock latency, so the extra latency of the ring clock
+changes nothing there.
+
+Across the hierarchy, flat, the core clock's late arrivals at the registers of
+the top and of all tiles (the SRAMs left out) meet these limits in mode
+``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Skew, latest less earliest arrival
+     - 90 ps
+     - 70 ps
+     - 60 ps
+   * - Insertion delay, mean arrival
+     - 750 ps
+     - 550 ps
+     - 450 ps
+
+The skew limit is a tenth of the period at SS. The insertion delay limit
+bounds the part of the chip's clock budget that the cluster takes.
+
+
 Compiler rules
 ==============
 

@@ -52,6 +52,17 @@ for entry in $MODES; do
         rm -f "$stem.summary.txt"
         runs=$((runs + 1))
         echo "flat_timing: $mode $corner, log $log"
+        # The clock tree's limits of the corner, in functional mode
+        skew_limit=MAX_SKEW_$corner
+        insertion_limit=MAX_INSERTION_$corner
+        if [ "$mode" = func ]; then
+            skew_limit=${!skew_limit:-}
+            insertion_limit=${!insertion_limit:-}
+        else
+            skew_limit=
+            insertion_limit=
+        fi
+        MAX_SKEW=$skew_limit MAX_INSERTION=$insertion_limit \
         MODE=$mode CORNER=$corner OUTPUT=$stem LIBS="${!libraries}" MACRO_LIBS="$MACRO_LIBS" TOP=$TOP \
             TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef TOP_CLOCK_TREE=$top_tree BLOCK=$BLOCK \
             BLOCK_NETLIST=$BLOCK_NETLIST BLOCK_SPEF=$BLOCK_SPEF SDC_FILE=$sdc \

@@ -195,8 +195,43 @@ dict for {group times} $groups {
         [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
 }
 
+# Skew and insertion delay of that clock across the hierarchy: the late arrivals at the clock pins
+# of the top's registers and of every copy's registers, the SRAMs left out. Checked against
+# MAX_SKEW and MAX_INSERTION (ps) where the caller gives them, once the top has a tree.
+set tree_line ""
+set tree_failures {}
+if {$top_tree} {
+    set late_all {}
+    dict for {group times} $groups {
+        if {$group ne "macros"} {
+            lappend late_all {*}[lmap time $times { lindex $time 1 }]
+        }
+    }
+    if {![llength $late_all]} {
+        fail_check "no register clock pin of $block_clock was found for the skew check"
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$late_all] - [tcl::mathfunc::min {*}$late_all]}]
+    set insertion [expr {[tcl::mathop::+ {*}$late_all] / [llength $late_all]}]
+    set tree_line [format "%s skew %.1f ps, insertion delay %.1f ps (mean) at %d register clock pins" \
+        $block_clock $skew $insertion [llength $late_all]]
+    foreach {name value} [list MAX_SKEW $skew MAX_INSERTION $insertion] {
+        if {[info exists ::env($name)] && $::env($name) ne ""} {
+            if {![string is double -strict $::env($name)]} {
+                fail_check "$name '$::env($name)' is no number"
+            }
+            if {$value > $::env($name)} {
+                lappend tree_failures [format "%s %.1f ps is over %s ps" \
+                    [expr {$name eq "MAX_SKEW" ? "skew" : "insertion delay"}] $value $::env($name)]
+            }
+        }
+    }
+}
+
 # Summary and verdict
 set summary [format "setup %.1f ps, hold %.1f ps between registers" $setup $hold]
+if {$tree_line ne ""} {
+    append summary ", $tree_line"
+}
 puts "flat_timing $label: $summary"
 puts "flat_timing $label: worst paths across the edge of $::env(BLOCK) and inside one copy:"
 puts [join $lines \n]
@@ -215,6 +250,7 @@ if {$setup < 0} {
 if {$hold < 0} {
     lappend failures [format "hold slack %.1f ps is negative" $hold]
 }
+lappend failures {*}$tree_failures
 if {[llength $failures]} {
     fail_check [join $failures ", "]
 }

@@ -61,6 +61,27 @@ else
     fi
 fi
 
+# The buffer in front of one tile's clock pin made slow, in a copy of the functional constraints.
+# The clock tree's limits of the slow corner come from the caller (MAX_SKEW_SS); without a tree at
+# the top the skew is not judged, so the case needs the routed top.
+name=cluster_tile_clock_slowed
+echo "case: $name"
+if [ -z "${TOP_SPEF:-}" ] || [ -z "${MAX_SKEW_SS:-}" ]; then
+    fail "$name: needs the routed top (TOP_SPEF) and the skew limit MAX_SKEW_SS"
+else
+    sdc=$work/$name.sdc
+    cat constraints/epc_cluster.sdc "tests/cases/$name.tcl" > "$sdc"
+    run_flat "$name" "$sdc"
+    status=$?
+    if [ $status -eq 1 ] && grep -E "FAIL: flat_timing func SS: .*skew [0-9.]+ ps is over" "$work/$name.log" > /dev/null; then
+        grep -oE "FAIL: flat_timing func SS: .*" "$work/$name.log" | sed 's/^/  fails as expected: /'
+        passed=$((passed + 1))
+    else
+        grep -E '^ *(PASS|FAIL)' "$work/$name.log" | sed 's/^ */  /'
+        fail "$name: exit $status, no skew failure found, log $work/$name.log"
+    fi
+fi
+
 if [ $failed -ne 0 ]; then
     echo "FAIL: test_flat_timing, $failed of $((passed + failed)) failed"
     exit 1
