@@ -11,11 +11,11 @@ SIM_CHECK_ENV := CHECK_SIM=tools/check_sim.sh THREADS=$(THREADS) LIBERTY="$(LIBS
 # The netlists are taken as they stand, so that no check starts a layout stage
 scan-sim-tile:
 	@$(SIM_CHECK_ENV) scripts/scan_shift_check.sh scan_shift_tile_tb epc_tile 8 $(SIM_CHECKS)/scan_tile \
-	    $(SIM_CHECK_TILE)/4_place.v
+	    $(SIM_CHECK_TILE)/7_route.v
 
 scan-sim-cluster:
 	@$(SIM_CHECK_ENV) scripts/scan_shift_check.sh scan_shift_cluster_tb epc_cluster 64 \
-	    $(SIM_CHECKS)/scan_cluster $(SIM_CHECK_CLUSTER)/4_place.v $(SIM_CHECK_TILE)/4_place.v
+	    $(SIM_CHECKS)/scan_cluster $(SIM_CHECK_CLUSTER)/$(CLUSTER_FINAL).v $(SIM_CHECK_TILE)/7_route.v
 
 reset-xcheck:
 	@$(SIM_CHECK_ENV) scripts/reset_xcheck.sh $(SIM_CHECKS)/reset_rtl $(sort $(wildcard rtl/*.sv))
