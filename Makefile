@@ -194,6 +194,8 @@ ci-layout: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan-tile check-floorplan-cluster check-vt test-checks
+	$(MAKE) flat-timing test-flat-timing
+	$(MAKE) scan-sim-tile scan-sim-cluster reset-xcheck test-own-checks
 
 ci-equivalence: ci-flow
 	$(MAKE) epc_tile-eq epc_cluster-eq test-equivalence

@@ -25,7 +25,7 @@ test-checks: $(CHECK_TILE)/4_place.odb $(CHECK_CLUSTER)/4_place.odb $(CHECK_TILE
 # IR maps of both levels, and the sum of their drops at 1.25 times peak
 IR_MAPS := $(BUILD)/ir_maps
 IR_SUPPLY := 0.7
-IR_TILE := $(BUILD)/signoff_ir_tile/ir
+IR_TILE := $(BUILD)/signoff_tile/ir
 IR_CLUSTER := $(BUILD)/signoff_cluster/ir
 
 .PHONY: ir-maps test-ir-maps
