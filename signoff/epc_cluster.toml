@@ -34,10 +34,10 @@ name = "fakeram_256x128"
 lib = { slow = "build/epc_cluster/fakeram_256x128.lib", typical = "build/epc_cluster/fakeram_256x128.lib", fast = "build/epc_cluster/fakeram_256x128.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "epc_tile/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement, through the tiles' own chains"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement, through the tiles' own chains. The RTL ties each tile's scan inputs to 0, where the stitched chains drive them; with scan_en at 0 the tile's scan muxes take their functional inputs, so the tile inputs are compared as the RTL has them"
 
 [[crossing]]
 scheme = "reset"
@@ -67,10 +67,10 @@ reason = "the core side holds its answer while the acknowledge is high, and the 
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.u_bridge.response_data*"]
+from = ["u_ring.*"]
 to = ["u_tile_*.scan_in*"]
 modes = ["func"]
-reason = "a scan chain link into a tile, which carries data only in shift mode, where both ends run on scan_clk; in functional mode scan_en holds the tile's scan muxes on their functional inputs"
+reason = "a scan chain link from a ring register into a tile, which carries data only in shift mode, where both ends run on scan_clk; in functional mode scan_en holds the tile's scan muxes on their functional inputs"
 
 # Counter limits beyond every bench run. A tile passes at most 16 guard steps unexecuted in an
 # emulated clock, so GUARD_MISS saturates after about 512 emulated clocks, and the upper 48 bits
