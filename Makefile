@@ -55,6 +55,7 @@ TILE := $(BUILD)/epc_tile
 SCAN_SCRIPTS := flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 OPEN_SCRIPT := flow/common/open.tcl
 REPORT_SCRIPT := flow/common/report.tcl
+ROUTE_SCRIPT := flow/common/route_steps.tcl
 
 $(eval $(call synthesis,epc_tile))
 $(eval $(call layout_stage,epc_tile,2_1_floorplan,flow/tile/floorplan.tcl,1_synth.v,$(OPEN_SCRIPT)))
@@ -63,7 +64,7 @@ $(eval $(call layout_stage,epc_tile,3_pdn,flow/tile/pdn.tcl,2_2_scan.odb,$(OPEN_
 $(eval $(call layout_stage,epc_tile,4_place,flow/tile/place.tcl,3_pdn.odb,$(OPEN_SCRIPT) $(SCAN_SCRIPTS)))
 $(eval $(call layout_stage,epc_tile,5_cts,flow/tile/cts.tcl,4_place.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
 $(eval $(call layout_stage,epc_tile,6_grt,flow/tile/global_route.tcl,5_cts.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
-$(eval $(call layout_stage,epc_tile,7_route,flow/tile/route.tcl,6_grt.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT)))
+$(eval $(call layout_stage,epc_tile,7_route,flow/tile/route.tcl,6_grt.odb,$(OPEN_SCRIPT) $(REPORT_SCRIPT) $(ROUTE_SCRIPT)))
 $(eval $(call timing_view,epc_tile,flow/common/views.tcl,7_route.odb,SS,$(LIBS_SS)))
 $(eval $(call timing_view,epc_tile,flow/common/views.tcl,7_route.odb,TT,$(LIBS_TT)))
 $(eval $(call timing_view,epc_tile,flow/common/views.tcl,7_route.odb,FF,$(LIBS_FF)))

@@ -39,9 +39,9 @@ $(eval $(call layout_stage,epc_cluster,4_place,flow/cluster/place.tcl,3_pdn.odb,
 CLUSTER_REPORTS := $(REPORT_SCRIPT) flow/cluster/macro_report.tcl
 $(eval $(call layout_stage,epc_cluster,5_cts,flow/cluster/cts.tcl,4_place.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(epc_cluster_SHIFT_SDC)))
 $(eval $(call layout_stage,epc_cluster,6_grt,flow/cluster/global_route.tcl,5_cts.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS)))
-$(eval $(call layout_stage,epc_cluster,7_route,flow/cluster/route.tcl,6_grt.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS)))
+$(eval $(call layout_stage,epc_cluster,7_route,flow/cluster/route.tcl,6_grt.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(ROUTE_SCRIPT)))
 # Hold ECO on the routed database, which reads the routed layout's extraction
-$(eval $(call layout_stage,epc_cluster,8_eco,flow/cluster/eco.tcl,7_route.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(epc_cluster_SHIFT_SDC) $(CLUSTER)/7_route.spef))
+$(eval $(call layout_stage,epc_cluster,8_eco,flow/cluster/eco.tcl,7_route.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(ROUTE_SCRIPT) $(epc_cluster_SHIFT_SDC) $(CLUSTER)/7_route.spef))
 # The last stage, whose layout every later step takes
 CLUSTER_FINAL := 8_eco
 

@@ -7,9 +7,9 @@
 
 source flow/common/open.tcl
 source flow/common/report.tcl
+source flow/common/route_steps.tcl
 source flow/cluster/macro_report.tcl
 set reports $::env(BLOCK_DIR)/reports
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set block [ord::get_db_block]
 
 # Time the routed layout on its own extraction at both corners
@@ -83,32 +83,10 @@ dict for {name pins} $after {
 puts "eco: $touched nets routed again"
 global_route -end_incremental
 
-file delete $reports/8_eco_drc.rpt
-detailed_route -output_drc $reports/8_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-if {![file exists $reports/8_eco_drc.rpt]} {
-    error "eco: the router wrote no report of violations"
-}
-set channel [open $reports/8_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "eco: $violations violations left"
+set violations [route_in_detail $reports/8_eco_drc.rpt M7]
 
-filler_placement $fillers
-global_connect
-check_placement
-
-# Write the layout ahead of extraction, which drops the router's patches from the database
-write_db $::env(OUTPUT).odb
-write_def $::env(OUTPUT).def
-write_verilog -remove_cells $fillers $::env(OUTPUT).v
-
-# Time the extracted layout at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT).spef
-read_spef $::env(OUTPUT).spef
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# Fill, write, extract and time the layout after the ECO
+write_routed_layout
 report_stage 8_eco
 report_macros 8_eco
 
