@@ -40,7 +40,11 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$strap_pit
     -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# One row of cuts where an M5 strap crosses an M8 strap. A full array stacked through M6 and M7
+# leaves M6 patches 1.6 um tall, over the deck's 0.64 um limit of M6 (M6.W.2), and M7 patches
+# no wider than the V7 cuts, whose end cuts then lack the V7 enclosure (V7.M7.EN.1); the first
+# whole sign-off of the routed cluster found 4,682 and 1,267 of them on 670 of its windows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 # Space the V8 cuts wider than pdngen's default array, which breaks the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -55,7 +59,7 @@ add_pdn_connect -grid tile -layers {M7 M8}
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -starts_with POWER -halo 0.1
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 4.32 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 
 pdngen
 check_power_grid -net VDD
