@@ -4,13 +4,14 @@ design = "design.json"
 # The routed cluster holds over twice the tile's cells, whose whole run took 38 minutes
 patience = 3
 
+# The build folder, which a run on a layout built elsewhere sets with -D build=FOLDER
 [vars]
-tile_views = "build/epc_tile/views"
+build = "build"
 
 [files]
-synth = "build/epc_cluster/1_synth.v"
-def = "build/epc_cluster/8_eco.def"
-gds = "build/epc_cluster/8_eco.gds"
+synth = "$build/epc_cluster/1_synth.v"
+def = "$build/epc_cluster/8_eco.def"
+gds = "$build/epc_cluster/8_eco.gds"
 
 [[mode]]
 name = "func"
@@ -23,15 +24,15 @@ sdc = ["constraints/epc_cluster_shift.sdc"]
 # Hardened tile, timed by the views of its routed layout
 [[macro]]
 name = "epc_tile"
-lef = "$tile_views/epc_tile.lef"
-gds = "build/epc_tile/7_route.gds"
-lib = { slow = "$tile_views/epc_tile_SS.lib", typical = "$tile_views/epc_tile_TT.lib", fast = "$tile_views/epc_tile_FF.lib" }
+lef = "$build/epc_tile/views/epc_tile.lef"
+gds = "$build/epc_tile/7_route.gds"
+lib = { slow = "$build/epc_tile/views/epc_tile_SS.lib", typical = "$build/epc_tile/views/epc_tile_TT.lib", fast = "$build/epc_tile/views/epc_tile_FF.lib" }
 
 # Instruction SRAM: the kit's view without its power groups, because the specification's macro
 # power is added on top of it. The kit draws no layout for it, so it stays a black box in the GDS.
 [[macro]]
 name = "fakeram_256x128"
-lib = { slow = "build/epc_cluster/fakeram_256x128.lib", typical = "build/epc_cluster/fakeram_256x128.lib", fast = "build/epc_cluster/fakeram_256x128.lib" }
+lib = { slow = "$build/epc_cluster/fakeram_256x128.lib", typical = "$build/epc_cluster/fakeram_256x128.lib", fast = "$build/epc_cluster/fakeram_256x128.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "epc_tile/scan_in*" = 0 }
@@ -97,4 +98,4 @@ to_ns = "workload_end_ns"
 # The bump feed points are written by the power grid stage and kept beside this file
 [[rebuilt]]
 committed = "signoff/epc_cluster.bumps.toml"
-built = "build/epc_cluster/bumps.toml"
+built = "$build/epc_cluster/bumps.toml"
