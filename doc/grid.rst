@@ -136,21 +136,19 @@ supply terminal (``ir/NET.voltage.csv``) and the current in every grid branch
 pins. The top is measured from the bumps, with every tile drawing its own
 run's power at its pins.
 
-To measure the tile at peak, check with ``free -g`` that the machine is free,
-then run::
-
-    signoff run signoff/epc_tile.toml --only power,ir --out build/signoff_ir_tile
-
-The top's figures come from the whole sign-off of the routed cluster
-(``make epc_cluster-signoff``, out ``build/signoff_cluster``). Then::
+The tile's figures come from its whole sign-off (``make epc_tile-signoff``,
+out ``build/signoff_tile``), whose ``[power]`` window is the workload's peak,
+and the top's from the cluster's (``make epc_cluster-signoff``, out
+``build/signoff_cluster``). Then::
 
     make ir-maps
 
 writes the maps of both levels to ``build/ir_maps`` and prints the worst drop
 of each rail at both loads, the largest branch current, and the sum of the
-levels. ``make test-ir-maps`` shows that the check passes on the tile alone and
-fails on the test case ``tests/cases/ir_cluster_over_budget``, a top whose VDD
-drops 2.45% at peak.
+levels. ``IR_TILE`` and ``IR_CLUSTER`` name other runs' ``ir`` folders.
+``make test-ir-maps`` shows that the check passes on the tile alone and fails
+on the test case ``tests/cases/ir_cluster_over_budget``, a top whose VDD drops
+2.45% at peak.
 
 Each map shows one rail of one level, drawn from its terminals at about
 0.34 um a pixel for the tile, from black (no drop) to white (the top of the
@@ -162,7 +160,8 @@ the higher load shows brighter.
 Measured figures
 ================
 
-Drops are in percent of 0.7 V, worst point of the rail.
+Drops are in percent of 0.7 V, worst point of the rail, at the peak power of
+the workload window at TT.
 
 .. list-table::
    :header-rows: 1
@@ -176,61 +175,52 @@ Drops are in percent of 0.7 V, worst point of the rail.
      - Run
    * - tile
      - VDD
-     - 0.172% (1.21 mV)
-     - 0.215% (1.51 mV)
+     - 0.19% (1.36 mV)
+     - 0.24% (1.70 mV)
      - 0.6%
-     - ``build/signoff_ir_tile``
+     - tile whole sign-off on fb10eab, 25.52 mW
    * - tile
      - VSS
-     - 0.172% (1.21 mV)
-     - 0.215% (1.51 mV)
+     - 0.19% (1.32 mV)
+     - 0.24% (1.65 mV)
      - 0.6%
-     - ``build/signoff_ir_tile``
+     - as above
    * - top
      - VDD
-     - not yet measured
-     - not yet measured
+     - 2.47% (17.3 mV)
+     - 3.09%
      - 2.4%
-     - ``build/signoff_cluster`` (routed cluster)
+     - cluster whole sign-off on 312907e (full M5-M8 arrays), 448 mW
    * - top
      - VSS
-     - not yet measured
-     - not yet measured
+     - not solved
+     - not solved
      - 2.4%
-     - ``build/signoff_cluster`` (routed cluster)
-   * - sum
-     - both
-     - not yet measured
-     - not yet measured
-     - 3.0%
-     - ``make ir-maps`` on both runs
+     - that run was stopped before it solved VSS
 
-The tile's run (``build/signoff_ir_tile``) measured 26.06 mW at TT over the
-window from 17,743 to 20,038 ns of the workload run. The worst point of VDD is
-the instruction input buffer ``input2733`` at (30.05, 67.77) um and that of VSS
-the hold buffer ``hold7671`` at (58.99, 67.50) um, both in the top rows along
-the north edge, where the instruction word's input and hold buffers are
-packed. The largest branch current is 0.15 mA, in the vias between the M5 and
-M6 straps. At 1.25 times peak the tile uses 0.215% of its 0.6% share.
+The top misses its share. Its worst nodes are the eight tiles' supply nodes on
+their M6 straps, 1.87 to 2.47% down (four tiles over 1.92%: u_tile_5, u_tile_7,
+u_tile_0 and u_tile_2); the top's own cells see at most 1.43%. The extra drop
+at the tiles must then arise between the top's M8 straps and the tiles' M6
+straps, through the M7 straps over each tile (0.544 um at 5 um a rail) and the
+V6 and V7 cuts, which carry each tile's 25.5 mW; the run's branch currents were
+not split up further to confirm where. The fix that follows is a denser M7 grid
+over the tiles with more cuts, judged again by the top's ir check; it has not
+been made. The grid
+fix of c0b9fda (one row of cuts where M5 meets M8) lowers the cuts to the top's
+own rows; its layout's IR figure is given in the first-pass record.
 
-The run measured the routed tile that the whole sign-off run
-``build/signoff_tile`` judged. That run measured 0.095% at 4.46 mW, the power
-averaged over the whole workload run with its loading, and so understates the
-peak. The tile has been routed again since, with every instruction pin on M5,
-so you must repeat the tile's run on the current layout before these figures
-are used for the sum.
-
-The top's figures are not yet measured. They come from the whole sign-off run
-of the routed cluster (``make epc_cluster-signoff``, out
-``build/signoff_cluster``), and ``make ir-maps`` then adds them to the tile's.
-Until then ``make ir-maps`` fails, since a level has no results.
+The tile's worst points lie, as before, in the top rows along the north edge,
+where the instruction word's input and hold buffers are packed (VDD at
+(30.00, 67.77) um, VSS at (29.67, 67.50) um). ``make ir-maps`` needs both rails
+of both levels and so fails until the top's VSS is solved.
 
 Maps of the tile
 ----------------
 
 .. figure:: images/tile_VDD_peak.png
 
-   Tile, VDD at peak (``build/signoff_ir_tile``), 0 to 2 mV. North is up.
+   Tile, VDD at peak (``build/signoff_tile``), 0 to 2 mV. North is up.
 
 .. figure:: images/tile_VDD_125.png
 
@@ -238,11 +228,11 @@ Maps of the tile
 
 .. figure:: images/tile_VSS_peak.png
 
-   Tile, VSS at peak (``build/signoff_ir_tile``), 0 to 2 mV.
+   Tile, VSS at peak (``build/signoff_tile``), 0 to 2 mV.
 
 .. figure:: images/tile_VSS_125.png
 
    Tile, VSS at 1.25 x peak, the peak map scaled by 1.25, 0 to 2 mV.
 
 The drop is spread thinly over the rails between the M5 straps, with its highest
-values along the north edge. The worst cell sees 1.5 mV at 1.25 times peak.
+values along the north edge. The worst cell sees 1.7 mV at 1.25 times peak.
