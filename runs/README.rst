@@ -3,13 +3,20 @@ Runs
 
 Every run that decided something is listed here, newest last, with the commit
 that it ran on. Slacks are in ps at SS for setup (WNS, TNS) and at FF for hold,
-from the flow's own timing unless the stage says sign-off. Overflow is the
-global router's, and DRC the detailed router's violation count. Area is the
-standard-cell area.
+from the flow's own timing unless the stage says sign-off or flat timing.
+Overflow is the global router's on the real tracks, and DRC the detailed
+router's violation count. Area is the standard-cell area in um2.
+
+Every result was built from an empty build folder by ``make`` on the commits
+named. The records ``epc_cluster_place.rst``, ``epc_tile_route.rst`` and
+``epc_cluster_route.rst`` tell how the floorplans, the tile's pins and the first
+routed cluster were reached; the commits that they name belong to an earlier
+history of this repository that was not kept, and their figures are superseded
+by the rows below, which the record ``first_pass.rst`` explains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 13 14 8 8 8 8 6 10 16
+   :widths: 9 9 22 8 8 8 8 6 9 13
 
    * - Commit
      - Level
@@ -19,189 +26,253 @@ standard-cell area.
      - Hold
      - Overflow
      - DRC
-     - Area (um2)
+     - Area
      - Record
-   * - c0449a8
+   * - ae1d4ec
      - tile
-     - synthesis, 20 to 28 lanes
+     - synthesis, 24 lanes
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 5,294 at 24
-     - Trial synthesis in the specification
-   * - a9b0be2
+     - 5,294
+     - First full pass
+   * - ae1d4ec
      - tile
      - placement, ideal clocks
-     - +106.2
+     - +105.2
      - 0
-     - -1.7
+     - -1.6
      - n/a
      - n/a
-     - 6,027
-     - Tile routing and sign-off
-   * - 0fbc70c
+     - 6,035
+     - First full pass
+   * - ae1d4ec
      - tile
      - clock tree
-     - +72.9
+     - +75.8
      - 0
-     - +5.6
+     - +5.9
      - n/a
      - n/a
-     - 6,432
-     - Tile routing and sign-off
-   * - 0fbc70c
+     - 6,385
+     - First full pass
+   * - ae1d4ec
      - tile
      - global route
-     - +57.9
+     - +58.2
      - 0
-     - +4.6
+     - +3.0
      - 0
      - n/a
-     - 6,432
-     - Tile routing and sign-off
-   * - 0fbc70c
+     - 6,385
+     - First full pass
+   * - ae1d4ec
      - tile
      - detailed route, extracted
-     - +55.6
-     - 0
-     - +5.0
-     - 0
-     - 0
-     - 6,432
-     - Tile routing and sign-off
-   * - 0fbc70c
-     - tile
-     - whole sign-off (FAIL: testbench, record)
-     - +66.6
-     - 0
-     - +4.9
-     - 0
-     - 0
-     - 6,432
-     - Tile routing and sign-off
-   * - 20defdb
-     - tile
-     - detailed route, extracted, M5 instruction pins
-     - +57.8
-     - 0
-     - +5.2
-     - 0
-     - 0
-     - n/a
-     - Cluster routing and sign-off
-   * - 8fef18f
-     - cluster
-     - placement, scan outputs at the spine
-     - -46.9
-     - -183.1
-     - n/a
-     - 115,135
-     - n/a
-     - n/a
-     - Cluster placement
-   * - 8fef18f
-     - cluster
-     - placement, schedule fence
-     - +29.6
-     - 0
-     - n/a
-     - 8.1x estimate
-     - n/a
-     - n/a
-     - Cluster placement
-   * - 8fef18f
-     - cluster
-     - placement, routability driven
-     - -6.1
-     - -12.2
-     - n/a
-     - 760
-     - n/a
-     - n/a
-     - Cluster placement
-   * - 8fef18f
-     - cluster
-     - placement, reset synchronizers fixed
-     - +9.0
-     - 0
-     - -11.5
-     - 231
-     - n/a
-     - 10,470
-     - Cluster placement
-   * - 6b4471f
-     - tile
-     - detailed route, M5 instruction pins
      - +57.8
      - 0
      - +5.2
      - 0
      - 0
      - 6,385
-     - Cluster routing and sign-off
-   * - 6b4471f
-     - cluster
-     - placement, channels within 10 um
-     - +12.2
+     - First full pass
+   * - fb10eab
+     - tile
+     - whole sign-off (FAIL: record only)
+     - +69.9
      - 0
-     - -10.9
-     - n/a
-     - n/a
-     - 10,376
-     - Cluster routing and sign-off
-   * - 6b4471f
+     - +5.0
+     - 0
+     - 0
+     - 6,385
+     - First full pass
+   * - fb10eab
      - cluster
-     - clock tree, skew unbounded
-     - -25.7
-     - -51.5
-     - +9.9
+     - placement
+     - +20.4
+     - 0
+     - -12.8
      - n/a
      - n/a
-     - 12,090
-     - Cluster routing and sign-off
-   * - 6b4471f
+     - 10,528
+     - First full pass
+   * - fb10eab
      - cluster
-     - clock tree, SRAMs buffered, 40 ps skew
-     - -37.3
-     - -163.8
-     - +10.0
+     - clock tree, misses only padded
+     - -15.3
+     - -27.0
+     - +5.0
      - n/a
      - n/a
-     - 12,220
-     - Cluster routing and sign-off
-   * - 6b4471f
+     - 11,427
+     - First full pass
+   * - fb10eab
      - cluster
      - global route
-     - +0.9
+     - +20.7
      - 0
-     - +0.3
+     - +0.8
      - 0
      - n/a
-     - 13,592
-     - Cluster routing and sign-off
-   * - 6b4471f
+     - 11,502
+     - First full pass
+   * - fb10eab
      - cluster
      - detailed route, extracted
-     - -10.1
-     - -10.1
-     - -1.3
+     - +41.7
+     - 0
+     - -4.3
      - 0
      - 0
-     - 13,592
-     - Cluster routing and sign-off
-   * - 6b4471f
+     - 11,502
+     - First full pass
+   * - fb10eab
      - cluster
-     - whole sign-off, stopped in DRC (FAIL: equiv, rtl, crossings, lvs)
+     - hold ECO, extracted
+     - +41.7
+     - 0
+     - +3.2
+     - n/a
+     - 0
+     - 11,503
+     - First full pass
+   * - fb10eab
+     - cluster
+     - flat timing (FAIL: shift hold -286.2)
+     - +57.8
+     - 0
+     - +3.2
      - n/a
      - n/a
      - n/a
+     - First full pass
+   * - 9531dbd
+     - cluster
+     - clock tree, ring tree balanced
+     - -133.5
+     - -5,925.3
+     - +5.0
      - n/a
      - n/a
-     - 13,592
-     - Cluster routing and sign-off
+     - 11,579
+     - First full pass
+   * - 9531dbd
+     - cluster
+     - global route
+     - +18.8
+     - 0
+     - +0.9
+     - 0
+     - n/a
+     - 11,652
+     - First full pass
+   * - 9531dbd
+     - cluster
+     - detailed route, extracted
+     - +17.0
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 11,652
+     - First full pass
+   * - 9531dbd
+     - cluster
+     - hold ECO, extracted
+     - +17.0
+     - 0
+     - +3.2
+     - n/a
+     - 0
+     - 11,652
+     - First full pass
+   * - 9531dbd
+     - cluster
+     - flat timing, func and shift, SS TT FF
+     - +57.8
+     - 0
+     - +3.2
+     - n/a
+     - n/a
+     - n/a
+     - First full pass
 
-The first three cluster rows ran on working copies of the floorplan and placement scripts, which 8fef18f then committed in their last form. The rows on 6b4471f ran on the working copy of the floorplan and back-end scripts that the next commit holds. The cluster's placement runs used the views of the placed tile. The overflow
-figures of the cluster come from a separate global route with a 0.3 layer
-adjustment, as its record explains.
+   * - 312907e
+     - cluster
+     - whole sign-off, stopped after 122 min (FAIL: drc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,652
+     - First full pass
+   * - c0b9fda
+     - cluster
+     - placement, one-cut M5-M8 stacks
+     - +30.1
+     - 0
+     - -13.8
+     - n/a
+     - n/a
+     - 10,484
+     - First full pass
+   * - c0b9fda
+     - cluster
+     - clock tree
+     - -157.7
+     - -5,792.7
+     - +5.0
+     - n/a
+     - n/a
+     - 11,321
+     - First full pass
+   * - c0b9fda
+     - cluster
+     - global route
+     - +21.6
+     - 0
+     - +0.5
+     - 0
+     - n/a
+     - 11,323
+     - First full pass
+   * - c0b9fda
+     - cluster
+     - detailed route, extracted
+     - +37.4
+     - 0
+     - -11.1
+     - 0
+     - 0
+     - 11,323
+     - First full pass
+   * - c0b9fda
+     - cluster
+     - hold ECO, extracted
+     - +37.4
+     - 0
+     - +3.1
+     - n/a
+     - 0
+     - 11,325
+     - First full pass
+   * - c0b9fda
+     - cluster
+     - flat timing, func and shift, SS TT FF
+     - +57.8
+     - 0
+     - +2.8
+     - n/a
+     - n/a
+     - n/a
+     - First full pass
+The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
+stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
+of ``flow/cluster/eco.tcl`` before 9531dbd added its shift-mode step. Flat
+timing gives the worst setup at SS and the worst hold over both modes and all
+corners. The c0b9fda rows were built in a second build folder
+(``/var/cache/epc-build-next``), with the tile taken from the same commits and
+byte for byte the same as the tile in ``build/``.
