@@ -269,6 +269,16 @@ by the rows below, which the record ``first_pass.rst`` explains.
      - n/a
      - n/a
      - First full pass
+   * - a82e06f
+     - cluster
+     - partial sign-off of the c0b9fda layout: drc, lvs, crossings and 7 more pass; timing and IR not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,325
+     - First full pass
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
 of ``flow/cluster/eco.tcl`` before 9531dbd added its shift-mode step. Flat

@@ -208,3 +208,21 @@ through GDS, the early runs and the routed tile's layout checks, the
 floorplan, Vt, flat-timing, scan-shift and reset checks with their failing
 cases, and the equivalence checks. Its flat timing gave the same figures as the
 c0b9fda layout above, so the layout repeats from an empty folder.
+
+Partial sign-off of the fixed grid
+----------------------------------
+
+``signoff run signoff/epc_cluster.toml -D build=/var/cache/epc-build-next -j 10
+--only drc,lvs,grid,power,ir,routing,slack,clocks,electrical,equiv,rtl,placement,macros,crossings,rebuilt,size,structure
+--out build/signoff_cluster_grid`` ran on a82e06f, on the c0b9fda layout. By
+the time this record was written, 97 minutes in, it had passed rebuilt, size,
+structure, equiv, rtl, lvs, grid, placement, crossings and drc:
+
+- drc: 3 of 3 items; the deck ran on 670 of the die's 3,348 windows, and the
+  400,567 markers that it left all lie in the 15 rules that stock blocks break
+  too. Neither M6.W.2 nor V7.M7.EN.1 is left.
+- crossings: 7 of 7; the ring-to-tile scan links fall under the widened entry.
+
+Power, ir, routing, slack, clocks, electrical and macros had not reported, so
+the top's IR drop on the fixed grid is not known, and the flat timing above
+stands in for its slack. Both stay to be judged by the next whole run.
