@@ -279,6 +279,7 @@ by the rows below, which the record ``first_pass.rst`` explains.
      - n/a
      - 11,325
      - First full pass
+
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
 of ``flow/cluster/eco.tcl`` before 9531dbd added its shift-mode step. Flat
