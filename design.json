@@ -73,6 +73,7 @@
       "+test=guards",
       "+test=exchange",
       "+test=stores",
+      "+test=state_hold",
       "+test=load",
       "+test=link",
       "+test=control",

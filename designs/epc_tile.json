@@ -56,6 +56,7 @@
       "+test=guards",
       "+test=exchange",
       "+test=stores",
+      "+test=state_hold",
       "+test=load",
       "+test=link",
       "+test=control",

@@ -132,7 +132,7 @@ revised plan found the cases S1 to S6.
      - serious
      - ``link_in_flag`` and ``link_out_flag``, with valid for every scheduled
        slot; an underrun only when valid is missing.
-     - ``link``
+     - ``link``; ``exchange``: an unflagged link word at a receiving tile
    * - S3
      - Block 20 to 200 computes its guard for the next emulated clock at
        step 100. A false guard skipped steps 107 to 200 of the instance
@@ -140,7 +140,8 @@ revised plan found the cases S1 to S6.
      - serious
      - The decision is sampled at the block's first step and held to its
        last.
-     - ``guards``
+     - ``guards``: a block with its own guard step, run and skipped in turn,
+       its last steps checked
    * - S4
      - A frozen link output kept ``link_out_valid`` high while stopped, and
        the neighbor took the same word again in every stopped cycle.
@@ -154,7 +155,8 @@ revised plan found the cases S1 to S6.
        and one requested while loading fought the loader for the SRAM port.
      - serious
      - The acceptance and refusal rules of the register map.
-     - ``bist``, ``control``
+     - ``bist``: a BIST start refused while running and while a command is
+       incomplete, a start refused while the BIST runs
    * - S6
      - A core reset alone during a ring write left the request high. After
        the reset the core saw it and executed the write a second time, for

@@ -425,6 +425,12 @@ skipped, so the data bits of an unflagged word repeat the tile's last executed
 step and carry no meaning. A core reset clears every flag in the pipeline, so
 steps 0 to 3 of the first emulated clock after it receive nothing.
 
+After a core reset the crossbar's first load cycle is for slot 254, and the
+first start after the reset, power-on included, loads rows 254 and 255 as
+well. Because every send register then holds flag 0, each of these two rows
+that routes a tile to the link output sends a link word with ``link_out_flag``
+clear.
+
 
 Crossbar and schedule
 =====================

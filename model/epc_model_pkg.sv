@@ -239,9 +239,7 @@ package epc_model_pkg;
         bit        xbar_flag [TILES];
         bit [31:0] xbar_word [TILES];
         bit [31:0] xbar_known [TILES];
-        bit        out_slot_valid;
         bit [7:0]  out_slot;
-        bit        send_slot_valid;
         bit [7:0]  send_slot;
 
         // Block state
@@ -334,10 +332,11 @@ package epc_model_pkg;
                 xbar_word[t]  = '0;
                 xbar_known[t] = '0;
             end
-            out_slot_valid  = 1'b0;
-            out_slot        = '0;
-            send_slot_valid = 1'b0;
-            send_slot       = '0;
+
+            // The crossbar's first load cycle is for slot 254, from cleared send registers
+            out_slot  = 8'd255;
+            send_slot = 8'd254;
+
             guard_reports.delete();
             link_in.delete();
             link_arrived = 1'b0;
@@ -640,19 +639,17 @@ package epc_model_pkg;
             // Crossbar, link input and link output for the slot in the send registers
             popped    = 1'b0;
             link_word = '0;
-            if (send_slot_valid) begin
-                if (!schedule_loaded[send_slot])
-                    problem($sformatf("schedule row %0d used but never loaded", send_slot));
-                row = schedule[send_slot];
-                for (int d = 0; d <= DEST_LINK; d++)
-                    if (schedule_source(row, d) == SOURCE_LINK)
-                        popped = 1'b1;
-                if (popped) begin
-                    if (link_in.size() > 0) begin
-                        link_word = link_in.pop_front();
-                    end else if (link_arrived) begin
-                        link_underrun = 1'b1;
-                    end
+            if (!schedule_loaded[send_slot])
+                problem($sformatf("schedule row %0d used but never loaded", send_slot));
+            row = schedule[send_slot];
+            for (int d = 0; d <= DEST_LINK; d++)
+                if (schedule_source(row, d) == SOURCE_LINK)
+                    popped = 1'b1;
+            if (popped) begin
+                if (link_in.size() > 0) begin
+                    link_word = link_in.pop_front();
+                end else if (link_arrived) begin
+                    link_underrun = 1'b1;
                 end
             end
 
@@ -689,7 +686,7 @@ package epc_model_pkg;
             end
 
             // Crossbar registers from the send registers
-            if (send_slot_valid) begin
+            begin
                 link_word_t out_word;
                 bit         has_out;
                 has_out = 1'b0;
@@ -728,11 +725,6 @@ package epc_model_pkg;
                 end
                 if (has_out)
                     link_out_load(out_word);
-            end else begin
-                for (int d = 0; d < TILES; d++) begin
-                    xbar_flag[d]  = 1'b0;
-                    xbar_known[d] = '0;
-                end
             end
 
             // Send registers from the lane output flops
@@ -755,8 +747,7 @@ package epc_model_pkg;
                 send_word[t]  = ones;
                 send_known[t] = ones | ~unknown;
             end
-            send_slot_valid = out_slot_valid;
-            send_slot       = out_slot;
+            send_slot = out_slot;
 
             // Lane output flops load only for an executed step
             for (int t = 0; t < TILES; t++) begin
@@ -773,8 +764,7 @@ package epc_model_pkg;
                     out_xsel[t][l]      = word.xsel;
                 end
             end
-            out_slot_valid = 1'b1;
-            out_slot       = 8'(step);
+            out_slot = 8'(step);
 
             cycles++;
             if (step == STEPS - 1) begin

@@ -201,6 +201,61 @@ The first cluster run left four points uncovered: the ``clock_mux`` arm for ``sc
 two counter limits, and the ring bridge's abandon branch. The test-mode check and the long core
 reset in ``reset_core`` now reach the first and the last.
 
+Review cases against faulty copies
+----------------------------------
+
+Each case S1 to S6 of the design review was put into a copy of the RTL as the smallest edit that
+brings back its failing behaviour, and the run that covers it was run on the copy at seed 1. A run
+that passed a copy got a directed check, and the check was run again on the copy and on the real
+RTL. The real RTL passed every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 15 35
+
+   * - Case
+     - Edit in the copy
+     - Run
+     - Result on the copy
+   * - S1
+     - tile exchange registers enabled by ``exec`` in place of ``exec_run``
+     - ``exchange``
+     - fails, link slot 22 flagged where the model has flag 0
+   * - S1
+     - tile exchange registers enabled in every cycle
+     - ``exchange``
+     - passed at first; the run now sends in steps 252 to 255 and stops with those words in
+       flight, and fails at link slot 6 (``000f0000`` expected, ``00020000`` seen)
+   * - S2
+     - link output loaded only for flagged words
+     - ``link``
+     - fails, 56 expected words not seen
+   * - S2
+     - link receive takes every word as flagged
+     - ``link``, ``exchange``
+     - fails; ``exchange`` now also checks that an unflagged link word leaves a tile's net alone
+   * - S3
+     - skip decided from the live guard bit in place of the sampled decision
+     - ``guards``
+     - fails; a new block 44 to 56 with its own guard step 47, run and skipped in turn, also
+       fails on the running half
+   * - S4
+     - ``link_out_valid`` high while stopped
+     - ``link``
+     - fails, the held word is seen again
+   * - S5
+     - BIST start accepted while running, and separately a start accepted while the BIST runs
+     - ``bist``
+     - fails on the ``FLAGS`` read-back in both; ``control`` never runs the BIST and passes
+   * - S5
+     - BIST start accepted with a load command incomplete
+     - ``bist``
+     - passed at first; a directed refusal now fails it
+   * - S6
+     - the core side executes a request still high after its reset
+     - ``reset_core``
+     - fails, trial 12 gives an ok response with one execution after the reset
+
 Survivors and their answers
 ---------------------------
 
@@ -255,7 +310,7 @@ Survivors and their answers
      - ``epc_lane.sv:182``, the hold term of one state address inverted (lanes 2 and 20), so
        the address clears whenever another is written
      - ``stores``: a pass flag of 1 carried through the state store past a step; 21 caught, 1
-       survives, see below
+       survived; ``state_hold``, see below
    * - tile 28
      - ``epc_lane_read.sv:24``, one input of the state read mux of lane 7 stuck at 0
      - ``stores``: the held state addresses sent in steps 5 to 11; caught
@@ -278,10 +333,22 @@ Survivors and their answers
      - ``epc_lane.sv:174``, net 40 of lane 20 takes every result (third tile run)
      - ``stores``: phase 2 reads each net one step earlier than phase 1; caught
 
-Tile mutant 1 still survives. An inverted hold term shows only at a state address that holds a
-1 across a step, and the sweep leaves 1, the even addresses 46 to 56, 59, 61 and 62 holding 0
-alone: each of them then passes the check unchanged. The steps of one emulated clock are all in
-use, so no run writes these addresses with both values.
+Tile mutant 1 survived every tile run. An inverted hold term shows only at a state address that
+holds a 1 across a step, and the sweep in ``stores`` leaves 1, the even addresses 46 to 56, 59, 61
+and 62 holding 0 alone. Each of them then passes the check unchanged, and the steps of that run's
+emulated clock are all in use.
+
+Run ``state_hold`` answers it with a program of its own. Every lane writes its 64 state addresses
+one per step and reads each back 65 steps after its write, when all the other addresses have been
+written. The values are the parity of the address in one emulated clock and its inverse in the
+next, so every address holds a 1 and a 0. Copies of the RTL with the hold term inverted in lanes 2
+and 20 of one tile fail it at each of the 64 addresses, both where the address clears and where it
+flips in every step that does not write it, while ``stores`` still passes the copies at addresses
+1, 48 and 62. At address 48 of tile 3, in the clock with inverted values::
+
+    state_hold: link_out word 11 (slot 146): seen flag 1 data 00100004, expected flag 1 data 00000000 known ffffffff
+
+No mutant run of sign-off has included ``state_hold`` yet.
 
 Misses and what was not checked
 -------------------------------
@@ -291,9 +358,10 @@ points stay unchecked:
 
 - The ``CYCLES`` and ``EMUL_CLOCKS`` snapshots. Their upper words stay 0 for the first 65,536
   execution cycles, so no run can tell a snapshot from a live read.
-- Rows 254 and 255 in the first start after a core reset. The crossbar starts at slot 254 after
-  a reset, so it sends an unflagged link word for each of these rows that the schedule routes to
-  the link. The model does not send these words, and the specification does not say whether they
-  are sent, so no run routes rows 254 and 255 to the link. A trial in ``reset_core`` that did so
-  failed on the first start after power-on (``link_out: unexpected word flag 0``).
 - No run toggles ``scan_clk``. The scan shift simulation covers mode ``shift``.
+
+Rows 254 and 255 in the first start after a core reset were on this list. The specification
+(Exchange pipeline) now settles them as the RTL behaves, with an unflagged link word for each of
+these rows that routes a tile to the link. The model sends these words too, and ``reset_core``
+routes both rows to the link and checks the two unflagged words after power-on and after each
+core reset.

@@ -161,6 +161,7 @@ module epc_tb;
             "guards":     test_guards();
             "exchange":   test_exchange();
             "stores":     test_stores();
+            "state_hold": test_state_hold();
             "load":       test_load();
             "link":       test_link();
             "control":    test_control();

@@ -187,6 +187,7 @@ task automatic test_guards();
     int           executed;
     longint       first_clock;
     bit           inner_runs [4];
+    bit           long_runs [4];
     int           guard_tiles [3] = '{0, 6, 7};
 
     executed  = 64;
@@ -230,6 +231,13 @@ task automatic test_guards();
     // Tile 4: guard at 252 for the block at 3 of the next clock, exactly 7 steps on
     generator.image.blocks[4][0] = block(252, 3, 4);
 
+    // Tile 4: block 44 to 56 computes the guard of its next instance at step 47 from bit 7,
+    // which alternates, so the block runs and is skipped in turn. The guard comes back at the
+    // fetch of step 54, and steps 54 to 56 must still follow the decision taken at step 44.
+    // The block ends before step 57, the guard step of the tail.
+    generator.image.blocks[4][1] = block(47, 44, 56);
+    generator.fix(4, 47, 15, lane_guard(103));
+
     // Tile 3: the same tables as tile 0 in other entries
     generator.image.blocks[3][7]  = block(14, 21, 24);
     generator.image.blocks[3][9]  = block(15, 26, 29);
@@ -265,6 +273,9 @@ task automatic test_guards();
     generator.image.route(55, DEST_LINK, 7);
     generator.image.route(61, DEST_LINK, 0);
     generator.image.route(62, DEST_LINK, 6);
+    generator.image.route(44, DEST_LINK, 4);
+    generator.image.route(54, DEST_LINK, 4);
+    generator.image.route(56, DEST_LINK, 4);
 
     // Random exchange among the tiles
     for (int s = 2; s < STEPS - 2; s++)
@@ -288,8 +299,13 @@ task automatic test_guards();
     first_clock = model.emulated_clocks;
     run_clocks(4);
     inner_runs[0] = 1'b1;
-    for (int c = 1; c < 4; c++)
+    long_runs[0]  = 1'b1;
+    for (int c = 1; c < 4; c++) begin
         inner_runs[c] = inner_runs[c - 1] ? pattern[c - 1][5] : 1'b1;
+        long_runs[c]  = long_runs[c - 1] ? pattern[c - 1][7] : 1'b1;
+    end
+    if (long_runs[1] || !long_runs[2])
+        fail("guards: tile 4's block 44 to 56 does not run and skip in turn");
     for (int c = 0; c < 4; c++) begin
         bit [7:0] bits;
         bits = pattern[c];
@@ -336,6 +352,11 @@ task automatic test_guards();
         check_intent(first_clock + c, 55, 1'b0);
         check_intent(first_clock + c, 61, 1'b1);
         check_intent(first_clock + c, 62, 1'b1);
+
+        // Tile 4: the first and the last steps of block 44 to 56 follow one decision
+        check_intent(first_clock + c, 44, long_runs[c]);
+        check_intent(first_clock + c, 54, long_runs[c]);
+        check_intent(first_clock + c, 56, long_runs[c]);
     end
     note($sformatf("tile 0 executed %0d steps, tile 1 %0d, tile 2 %0d, %0d guard misses",
                    model.executed_steps[0], model.executed_steps[1], model.executed_steps[2],
@@ -360,6 +381,7 @@ task automatic test_exchange();
 
     executed  = 48;
     generator = new(executed);
+    generator.tail_end  = 252;
     generator.net_limit = 96;
     for (int t = 0; t < TILES; t++)
         for (int e = 0; e < ENTRIES; e++)
@@ -415,6 +437,20 @@ task automatic test_exchange();
         generator.image.route(24, 4, SOURCE_LINK);
     end
 
+    // Unflagged link word: tile 5 lane 3 clears net 104 at step 30, takes bit 8 of the link word
+    // of slot 28 at step 32 and sends it at step 38. The bit is 1, and it lands only when the
+    // word is flagged.
+    begin
+        lane_instr_t clear;
+        clear     = lane_constant(1'b0);
+        clear.wr  = 1'b1;
+        clear.dst = 7'd104;
+        generator.fix(5, 30, 3, clear);
+        generator.fix(5, 32, 3, lane_receive(8, 3));
+        generator.fix(5, 38, 3, lane_send(3, 16'hAAAA, 104));
+        generator.image.route(28, 5, SOURCE_LINK);
+    end
+
     // Shared and distinct bits: lanes 0 and 1 of tile 5 take bit 3, lane 2 takes bit 4
     generator.fix(6, 16, 0, lane_send(3, 16'hFFFF));
     generator.fix(6, 16, 1, lane_send(4, 16'h0000));
@@ -443,6 +479,24 @@ task automatic test_exchange();
         generator.fix(7, 42, i, lane_send(i, 16'hAAAA, 107));
     generator.quiet(7, 42);
 
+    // Words in flight at a stop: tile 2 sends bit 16 + j alone at step 252 + j, and lane j of
+    // tile 6 takes it at step j of the next emulated clock into net 112 + j. Tile 6 shows the
+    // four bits on the link at slot 6 and clears them at step 44.
+    for (int j = 0; j < 4; j++) begin
+        lane_instr_t clear;
+        clear     = lane_constant(1'b0);
+        clear.wr  = 1'b1;
+        clear.dst = 7'(112 + j);
+        generator.fix(2, 252 + j, j, lane_send(16 + j, 16'hFFFF));
+        generator.quiet(2, 252 + j);
+        generator.image.route(252 + j, 6, 2);
+        generator.fix(6, j, j, lane_receive(16 + j, 3));
+        generator.fix(6, 6, j, lane_send(16 + j, 16'hAAAA, 112 + j));
+        generator.fix(6, 44, j, clear);
+    end
+    generator.quiet(6, 6);
+    generator.image.route(6, DEST_LINK, 6);
+
     // Link output slots, four apart for the random ready
     out_slots = '{10, 14, 18, 22, 26, 30, 34, 38, 42, 46};
     out_tiles = '{2, 3, 0, 0, 2, 3, 4, 5, 7, 1};
@@ -454,6 +508,7 @@ task automatic test_exchange();
     pattern[2] = 3'b100;
     generator.link_words.push_back(guard_word({5'd0, pattern[0]}));
     generator.link_words.push_back({1'b1, 32'($urandom) | 32'h80});
+    generator.link_words.push_back({1'b0, 32'($urandom) | 32'h100});
     generator.generate_program();
     check_generator(generator);
     load_program(generator.image);
@@ -463,6 +518,7 @@ task automatic test_exchange();
     for (int c = 0; c < 3; c++) begin
         run_words.push_back(c == 0 ? generator.link_words[0] : guard_word({5'd0, pattern[c]}));
         run_words.push_back(c == 0 ? generator.link_words[1] : {1'b1, 32'($urandom) | 32'h80});
+        run_words.push_back(c == 0 ? generator.link_words[2] : {1'(c), 32'($urandom) | 32'h100});
     end
     first_clock = model.emulated_clocks;
     run_clocks(3);
@@ -471,10 +527,24 @@ task automatic test_exchange();
         check_intent(first_clock + c, 26, pattern[c][1] | pattern[c][2]);
         check_intent(first_clock + c, 30, 1'b1, 32'h50, 32'h10);
         check_intent(first_clock + c, 34, 1'b1, 32'h600, 32'h400);
-        check_intent(first_clock + c, 38, 1'b1, 32'h7, 32'h3);
+        check_intent(first_clock + c, 38, 1'b1, 32'hF, c[0] ? 32'hB : 32'h3);
         check_intent(first_clock + c, 42, 1'b1, 32'h7, 32'h1);
         check_intent(first_clock + c, 46, 1'b1, 32'hF, pattern[c][0] ? 32'hF : 32'h0);
+        if (c > 0)
+            check_intent(first_clock + c, 6, 1'b1, 32'h000F_0000, 32'h000F_0000);
     end
+    check_registers();
+
+    // The words of steps 252 to 255 wait in the receive register, the crossbar, the send
+    // register and the lane output flops over the stop, and reach tile 6 in order after it
+    note("exchange: words of steps 252 to 255 in flight over a stop");
+    run_words.push_back(guard_word({5'd0, pattern[1]}));
+    run_words.push_back({1'b1, 32'($urandom) | 32'h80});
+    run_words.push_back({1'b1, 32'($urandom) | 32'h100});
+    first_clock = model.emulated_clocks;
+    run_clocks(1);
+    check_intent(first_clock, 6, 1'b1, 32'h000F_0000, 32'h000F_0000);
+    check_intent(first_clock, 38, 1'b1, 32'hF, 32'hB);
     check_registers();
 endtask
 
@@ -1071,5 +1141,117 @@ task automatic test_stores();
     add_store_words(1);
     run_clocks(1);
     check_stores(first_clock, 1'b0);
+    check_registers();
+endtask
+
+// State hold: each lane writes state address a with its value at step 13 + a, so every
+// address holds it while the others are written, and reads each one back. The value of
+// address a is the parity of a, inverted in the emulated clocks whose link word has bit 0
+// set, so every address holds a 1 in one clock and a 0 in the other. The checks fold into one
+// flag per lane, an AND of matches when the link bit is 0 and an OR of mismatches when it is
+// 1, so that a flag stuck at either value fails one of the clocks.
+
+localparam int HOLD_LINK_SLOT = 8;
+localparam int HOLD_RECEIVE   = HOLD_LINK_SLOT + 4;
+localparam int HOLD_WRITE     = HOLD_RECEIVE + 1;
+localparam int HOLD_FIRST     = HOLD_WRITE + STATES;
+localparam int HOLD_CHECK     = HOLD_FIRST + 3;
+localparam int HOLD_SEND      = HOLD_CHECK + STATES - 1;
+localparam int HOLD_INVERT    = 96;
+localparam int HOLD_FLAG      = 100;
+
+function automatic bit hold_value(input int address);
+    return ^6'(address);
+endfunction
+
+// Result is the address's value, inverted by the link bit in net 96
+function automatic lane_instr_t hold_write(input int address);
+    lane_instr_t word;
+    word       = '0;
+    word.src_a = 7'(HOLD_INVERT);
+    word.truth = hold_value(address) ? 16'h5555 : 16'hAAAA;
+    word.st    = 1'b1;
+    word.dst   = 7'(address);
+    return word;
+endfunction
+
+// Compare the address with its value and fold the outcome into the flag; the first check
+// starts the flag
+function automatic lane_instr_t hold_check(input int address, input bit first);
+    lane_instr_t word;
+    bit          invert;
+    bit          flag;
+    bit          match;
+    word       = '0;
+    word.src_a = 7'(HOLD_INVERT);
+    word.src_b = 7'(HOLD_FLAG);
+    word.src_c = 7'(HOLD_INVERT);
+    word.ld    = 1'b1;
+    word.src_d = 7'(address);
+    word.wr    = 1'b1;
+    word.dst   = 7'(HOLD_FLAG);
+    for (int i = 0; i < 16; i++) begin
+        invert = i[0];
+        flag   = first ? !invert : i[1];
+        match  = i[3] == (hold_value(address) ^ invert);
+        word.truth[i] = invert ? (flag || !match) : (flag && match);
+    end
+    return word;
+endfunction
+
+// Address 0 is checked before it is written again, which gives address 63 a write after it.
+// The step after that writes nothing, so that 65 steps, an odd number, lie between the write
+// and the check of every address, and an address that flips in every step it holds shows too.
+function automatic epc_program state_hold_program();
+    epc_program  image;
+    lane_instr_t word;
+    image = new();
+    for (int s = 0; s < STEPS; s++)
+        for (int l = 0; l < LANES; l++) begin
+            word = '0;
+            if (s == HOLD_RECEIVE)
+                word = lane_receive(0, HOLD_INVERT / 32);
+            else if (s >= HOLD_WRITE && s < HOLD_FIRST)
+                word = hold_write(s - HOLD_WRITE);
+            else if (s == HOLD_FIRST)
+                word = hold_check(0, 1'b1);
+            else if (s == HOLD_FIRST + 1)
+                word = hold_write(0);
+            else if (s >= HOLD_CHECK && s < HOLD_SEND)
+                word = hold_check(s - HOLD_CHECK + 1, 1'b0);
+            else if (s >= HOLD_SEND && s < HOLD_SEND + TILES)
+                word = lane_send(l, 16'hAAAA, HOLD_FLAG);
+            image.set_lane_all(s, l, word);
+        end
+
+    // Every tile takes the link word; tile t shows its flags at slot HOLD_SEND + t
+    for (int d = 0; d < TILES; d++)
+        image.route(HOLD_LINK_SLOT, d, SOURCE_LINK);
+    for (int t = 0; t < TILES; t++)
+        image.route(HOLD_SEND + t, DEST_LINK, t);
+    return image;
+endfunction
+
+task automatic test_state_hold();
+    longint first_clock;
+    bit     invert [2];
+
+    note("state_hold: loading the program");
+    load_program(state_hold_program());
+    link_ready_mode = READY_ALWAYS;
+    link_gap_max    = 0;
+
+    invert = '{1'b0, 1'b1};
+    foreach (invert[c])
+        run_words.push_back({1'b1, 32'($urandom) & ~32'd1 | 32'(invert[c])});
+    first_clock = model.emulated_clocks;
+    note("state_hold: two emulated clocks, the second with every value inverted");
+    run_clocks(2);
+
+    // Every lane of every tile sends 1 from the AND of matches and 0 from the OR of mismatches
+    for (int c = 0; c < 2; c++)
+        for (int t = 0; t < TILES; t++)
+            check_intent(first_clock + c, HOLD_SEND + t, 1'b1, 32'h00FF_FFFF,
+                         invert[c] ? 32'h0000_0000 : 32'h00FF_FFFF);
     check_registers();
 endtask

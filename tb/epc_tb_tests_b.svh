@@ -252,6 +252,22 @@ task automatic test_ring();
     ring_collisions();
 endtask
 
+// Steps 254 and 255 run and their rows go to the link. The first start after a core reset
+// loads both rows from send registers that the reset cleared, so those two words are sent
+// unflagged; later ones carry the flag of the executed step.
+function automatic epc_program reset_core_program();
+    epc_program image;
+    image = small_program(8, STEPS - 2);
+    image.route(STEPS - 2, DEST_LINK, 3);
+    image.route(STEPS - 1, DEST_LINK, 5);
+    return image;
+endfunction
+
+function automatic void check_last_rows(input longint clock, input bit flag);
+    check_intent(clock, STEPS - 2, flag);
+    check_intent(clock, STEPS - 1, flag);
+endfunction
+
 task automatic test_reset_core();
     logic [15:0] value;
     bit          error;
@@ -272,9 +288,11 @@ task automatic test_reset_core();
     longint unsigned accept_cycle;
     longint unsigned response_cycle;
 
-    note("reset_core: load and run a program");
-    load_program(small_program(8));
+    note("reset_core: load and run a program, rows 254 and 255 unflagged after power-on");
+    load_program(reset_core_program());
     run_clocks(2);
+    check_last_rows(-1, 1'b0);
+    check_last_rows(0, 1'b1);
 
     // Leave state behind that the reset must clear: load_enable, a flag and a loader command
     note("reset_core: core reset in the middle of link and ring traffic");
@@ -342,8 +360,10 @@ task automatic test_reset_core();
     ring_expect_write(RING_DISCARD, 16'h0000);
     model.discard = '0;
 
-    note("reset_core: the program loaded before the reset still runs");
+    note("reset_core: the program loaded before the reset still runs, rows 254 and 255 unflagged");
     run_clocks(2);
+    check_last_rows(-1, 1'b0);
+    check_last_rows(0, 1'b1);
     check_cycle_counters(2);
     check_registers();
 
@@ -368,6 +388,7 @@ task automatic test_reset_core();
     ring_expect_read(RING_STATUS, 16'h0000, 16'h003F);
     check_cycle_counters(0);
     run_clocks(2);
+    check_last_rows(-1, 1'b0);
     check_cycle_counters(2);
     check_registers();
 
@@ -730,6 +751,20 @@ task automatic test_bist();
     ring_expect_read(RING_STATUS, 16'h0000, STATUS_BIST_MASK);
     ring_expect_read(RING_FLAGS, 16'h0001 << FLAG_BIST_REFUSED, FLAGS_MASK);
     ring_expect_write(RING_CONTROL, 16'h0000);
+    ring_expect_write(RING_FLAGS, FLAGS_MASK);
+
+    // A write of bist_start alone clears load_enable and so abandons the command, but the
+    // command was still incomplete when the write arrived, so the BIST is refused
+    note("bist: refused with a load command incomplete");
+    ring_expect_write(RING_CONTROL, 16'h0001);
+    link_try_send(32'h1400_0000, 20, accepted);
+    if (!accepted)
+        fail("loader did not take a header word");
+    ring_expect_read(RING_STATUS, 16'h0001 << STATUS_INCOMPLETE, 16'h0001 << STATUS_INCOMPLETE);
+    ring_expect_write(RING_CONTROL, 16'h0002);
+    ring_expect_read(RING_STATUS, 16'h0000, STATUS_BIST_MASK | 16'h0001 << STATUS_INCOMPLETE);
+    ring_expect_read(RING_CONTROL, 16'h0000, 16'h0003);
+    ring_expect_read(RING_FLAGS, 16'h0001 << FLAG_BIST_REFUSED, FLAGS_MASK);
     ring_expect_write(RING_FLAGS, FLAGS_MASK);
 
     note("bist: run over every macro");
