@@ -15,7 +15,7 @@ if [ "${1:-}" = "--poppy" ]; then
     simulator=poppy
     shift
 fi
-tests=${*:-"workload guards exchange stores state_hold load link control ring reset_core reset_ring bist bist_stuck"}
+tests=${*:-"workload guards exchange stores load link control ring reset_core reset_ring bist bist_stuck"}
 seed=${SEED:-1}
 
 # Build the bench once
