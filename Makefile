@@ -141,7 +141,7 @@ clean-epc_tile:
 # Bench runs on the RTL
 epc_tb_SIM_FILES := tb/epc_tb.f
 epc_tb_SIM_TOP := epc_tb
-epc_tb_SIM_TESTS := workload guards exchange stores state_hold load link control ring reset_core reset_ring bist bist_stuck
+epc_tb_SIM_TESTS := workload guards exchange stores load link control ring reset_core reset_ring bist bist_stuck
 $(eval $(call simulation,epc_tb))
 
 all: epc_tile epc_tile-eq

@@ -73,7 +73,6 @@
       "+test=guards",
       "+test=exchange",
       "+test=stores",
-      "+test=state_hold",
       "+test=load",
       "+test=link",
       "+test=control",

@@ -56,7 +56,6 @@
       "+test=guards",
       "+test=exchange",
       "+test=stores",
-      "+test=state_hold",
       "+test=load",
       "+test=link",
       "+test=control",

@@ -338,12 +338,14 @@ holds a 1 across a step, and the sweep in ``stores`` leaves 1, the even addresse
 and 62 holding 0 alone. Each of them then passes the check unchanged, and the steps of that run's
 emulated clock are all in use.
 
-Run ``state_hold`` answers it with a program of its own. Every lane writes its 64 state addresses
-one per step and reads each back 65 steps after its write, when all the other addresses have been
-written. The values are the parity of the address in one emulated clock and its inverse in the
-next, so every address holds a 1 and a 0. Copies of the RTL with the hold term inverted in lanes 2
-and 20 of one tile fail it at each of the 64 addresses, both where the address clears and where it
-flips in every step that does not write it, while ``stores`` still passes the copies at addresses
+Run ``stores`` now answers it with a second program after the sweep, ``state_hold``, which can
+also be selected alone; it is not a run of its own, since sign-off takes at most 12 runs. Every lane
+writes its 64 state addresses one per step and reads each back 65 steps after its write, when all
+the other addresses have been written. The values are the parity of the address in one emulated
+clock and its inverse in the next, so every address holds a 1 and a 0. Copies of the RTL with the
+hold term inverted in lanes 2 and 20 of one tile fail it at each of the 64 addresses, both where the
+address clears and where it flips in every step that does not write it, while the sweep alone still
+passed the copies at addresses
 1, 48 and 62. At address 48 of tile 3, in the clock with inverted values::
 
     state_hold: link_out word 11 (slot 146): seen flag 1 data 00100004, expected flag 1 data 00000000 known ffffffff

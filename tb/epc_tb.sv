@@ -160,7 +160,7 @@ module epc_tb;
             "workload":   test_workload();
             "guards":     test_guards();
             "exchange":   test_exchange();
-            "stores":     test_stores();
+            "stores":     begin test_stores(); test_state_hold(); end
             "state_hold": test_state_hold();
             "load":       test_load();
             "link":       test_link();
