@@ -19,9 +19,9 @@ elsewhere. On the current floorplan (614.3 x 530.3 um) this gives 12 columns
 and 11 rows from (32.15, 15.14) um, 132 bumps, 66 of each rail.
 
 Each bump has a 20 um pad over the M9 straps. The M9 straps of the two rails
-alternate 5 um apart, so two straps of the bump's own rail lie under every pad
-wherever it falls. Each bump is fed on these two straps at five points 4 um
-apart along them, ten feed points a bump and 660 a rail. The grid stage of the
+alternate 2.5 um apart, so four straps of the bump's own rail lie under every
+pad wherever it falls. Each bump is fed on these four straps at five points
+4 um apart along them, twenty feed points a bump and 1,320 a rail. The grid stage of the
 cluster writes the points to ``build/epc_cluster/bumps.toml``, and
 ``make epc_cluster-bumps`` copies them to ``signoff/epc_cluster.bumps.toml``,
 where sign-off reads them as the supply sources. Run it again whenever the die
@@ -76,22 +76,25 @@ straps alternate within it.
    * - top
      - M7
      - 0.544
-     - 5.0
+     - 2.5
      - straps over each tile, landing on its M6 straps
    * - top
      - M8
-     - 1.6
-     - 10
+     - 1.4
+     - 5
      - wide straps, power only
    * - top
      - M9
-     - 1.6
-     - 10
+     - 1.4
+     - 5
      - wide straps, power only, fed by the bumps
 
 The vias between M6 and M7 and between M5 and M8 have a cut pitch of
 0.078 um, and those between M8 and M9 0.114 um, because the default via arrays
-break the kit's cut spacing. The tile's grid is built by
+break the kit's cut spacing. Where an M5 strap meets an M8 strap, one row of
+cuts joins them, since a full array stacked through M6 and M7 breaks the kit's
+M6 width and V7 enclosure rules. Neighbouring M8 or M9 straps stand 1.1 um
+apart, over the kit's 1.0 um spacing for wide metal. The tile's grid is built by
 ``flow/tile/pdn.tcl`` and the top's by ``flow/cluster/pdn.tcl``.
 
 

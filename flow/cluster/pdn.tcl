@@ -22,10 +22,12 @@ set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 puts [format "pdn: %d x %d bumps from %.2f %.2f" $bump_columns $bump_rows $bump_x0 $bump_y0]
 
-# Top straps: under each bump pad lie two straps of either rail on M9, 5 um apart, so that
-# every bump lands on straps of its own net wherever it falls on the checkerboard
-set strap_pitch 10.0
-set top_width 1.6
+# Top straps: under each bump pad lie four straps of either rail on M9, 2.5 um from those of the
+# other rail, so that every bump lands on straps of its own net wherever it falls on the
+# checkerboard. At a 10 um pitch the top dropped 2.5% of VDD at the tiles' supply nodes, mostly
+# in spreading from the bumps over M8 and M9. Wide straps on M8 and M9 must stand 1.0 um apart.
+set strap_pitch 5.0
+set top_width 1.4
 set m9_offset [expr {fmod($bump_x0 - 7.5 - $top_width / 2.0, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - 7.5 - $top_width / 2.0, $strap_pitch)}]
 
@@ -48,9 +50,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 # Space the V8 cuts wider than pdngen's default array, which breaks the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M7 straps over the tile land on its M6 supply straps and reach the M8 straps
+# Tiles: M7 straps over the tile land on its M6 supply straps and reach the M8 straps. Each tile
+# draws about twice the mean current density of the die, so the straps of a rail stand 2.5 um apart.
 define_pdn_grid -name tile -macro -cells epc_tile -voltage_domains CORE -starts_with POWER -halo 0.5
-add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing [expr {2.5 - 0.544}] -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing [expr {1.25 - 0.544}] -pitch 2.5 -offset 1.0
 # Space the V6 cuts wider than pdngen's default array, which breaks the deck's cut spacing
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
