@@ -80,7 +80,7 @@ straps alternate within it.
      - straps over each tile, landing on its M6 straps
    * - top
      - M8
-     - 1.4
+     - 1.2
      - 5
      - wide straps, power only
    * - top
@@ -93,9 +93,20 @@ The vias between M6 and M7 and between M5 and M8 have a cut pitch of
 0.078 um, and those between M8 and M9 0.114 um, because the default via arrays
 break the kit's cut spacing. Where an M5 strap meets an M8 strap, one row of
 cuts joins them, since a full array stacked through M6 and M7 breaks the kit's
-M6 width and V7 enclosure rules. Neighbouring M8 or M9 straps stand 1.1 um
-apart, over the kit's 1.0 um spacing for wide metal. The tile's grid is built by
-``flow/tile/pdn.tcl`` and the top's by ``flow/cluster/pdn.tcl``.
+M6 width and V7 enclosure rules. Neighbouring M8 or M9 straps stand 1.1 um or
+more apart, over the kit's 1.0 um spacing for wide metal.
+
+No M8 strap may lie across the edge of a tile's grid (the tile plus a 0.5 um
+halo). Such a strap carries both the top's stacked vias from M5 outside the
+edge and the tile grid's V7 cuts inside it, and the two break the cut spacing
+(480 router markers on V7 and M7 in the first layout of the denser grid). The
+grid stage therefore picks the M8 offset that leaves the tile edges the most
+room, 0.126 um on the current floorplan, stops when no offset leaves 0.1 um,
+and checks the built straps against the edges. The M8 straps are narrower than
+those on M9 to make that room.
+
+The tile's grid is built by ``flow/tile/pdn.tcl`` and the top's by
+``flow/cluster/pdn.tcl``.
 
 
 IR budget and peak load

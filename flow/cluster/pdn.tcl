@@ -25,20 +25,52 @@ puts [format "pdn: %d x %d bumps from %.2f %.2f" $bump_columns $bump_rows $bump_
 # Top straps: under each bump pad lie four straps of either rail on M9, 2.5 um from those of the
 # other rail, so that every bump lands on straps of its own net wherever it falls on the
 # checkerboard. At a 10 um pitch the top dropped 2.5% of VDD at the tiles' supply nodes, mostly
-# in spreading from the bumps over M8 and M9. Wide straps on M8 and M9 must stand 1.0 um apart.
+# in spreading from the bumps over M8 and M9. Wide straps on M8 and M9 need 1.0 um of space.
 set strap_pitch 5.0
+set half_pitch [expr {$strap_pitch / 2.0}]
 set top_width 1.4
 set m9_offset [expr {fmod($bump_x0 - 7.5 - $top_width / 2.0, $strap_pitch)}]
-set m8_offset [expr {fmod($bump_y0 - 7.5 - $top_width / 2.0, $strap_pitch)}]
+
+# M8 straps clear of the tile grids' edges. On an M8 strap across such an edge, the top's stacked
+# vias from M5 meet the tile grid's V7 cuts and break the cut spacing (480 router markers on the
+# first layout of this grid). The straps are narrower than on M9, and their offset leaves the
+# most room; pdngen centres a strap at the core's edge plus the offset.
+set m8_width 1.2
+set tile_halo 0.5
+set core_y [expr {[[$block getCoreArea] yMin] / double($units)}]
+set tile_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "epc_tile"} continue
+    set box [$inst getBBox]
+    lappend tile_edges [expr {[$box yMin] / double($units) - $tile_halo}]
+    lappend tile_edges [expr {[$box yMax] / double($units) + $tile_halo}]
+}
+set m8_clearance -1.0
+for {set step 0} {$step < 250} {incr step} {
+    set offset [expr {$step * $half_pitch / 250.0}]
+    set clearance 1e9
+    foreach edge $tile_edges {
+        set phase [expr {fmod($edge - $core_y - $offset + 1000 * $half_pitch, $half_pitch)}]
+        set clearance [expr {min($clearance, min($phase, $half_pitch - $phase) - $m8_width / 2.0)}]
+    }
+    if {$clearance > $m8_clearance} {
+        set m8_clearance $clearance
+        set m8_offset $offset
+    }
+}
+puts [format "pdn: M8 offset %.3f, tile grid edges %.3f um clear of the straps" $m8_offset $m8_clearance]
+if {$m8_clearance < 0.1} {
+    error "pdn: no M8 offset keeps the tile grid edges 0.1 um clear of the straps"
+}
 
 # Core grid: rails on M1 and M2, M5 straps, then M8 and M9
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$strap_pitch / 2 - $top_width}] \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$half_pitch - $m8_width}] \
     -pitch $strap_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$strap_pitch / 2 - $top_width}] \
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$half_pitch - $top_width}] \
     -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -52,7 +84,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: M7 straps over the tile land on its M6 supply straps and reach the M8 straps. Each tile
 # draws about twice the mean current density of the die, so the straps of a rail stand 2.5 um apart.
-define_pdn_grid -name tile -macro -cells epc_tile -voltage_domains CORE -starts_with POWER -halo 0.5
+define_pdn_grid -name tile -macro -cells epc_tile -voltage_domains CORE -starts_with POWER -halo $tile_halo
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing [expr {1.25 - 0.544}] -pitch 2.5 -offset 1.0
 # Space the V6 cuts wider than pdngen's default array, which breaks the deck's cut spacing
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
@@ -67,6 +99,21 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Check the M8 straps against the tile grid edges as built
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+            foreach edge $tile_edges {
+                set y [expr {round($edge * $units)}]
+                if {$y > [$wire yMin] - 0.1 * $units && $y < [$wire yMax] + 0.1 * $units} {
+                    error "pdn: an M8 strap of $net lies across the tile grid edge at $edge um"
+                }
+            }
+        }
+    }
+}
 
 # Feed points for sign-off: on the M9 straps of each bump's rail, every 4 um across its pad
 set points [dict create VDD {} VSS {}]
