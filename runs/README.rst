@@ -279,6 +279,86 @@ by the rows below, which the record ``first_pass.rst`` explains.
      - n/a
      - 11,325
      - First full pass
+   * - af7fc8d
+     - tile
+     - whole sign-off: SIGNOFF PASS
+     - +69.9
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 6,385
+     - Top grid and review cases
+   * - bcbcfd4
+     - cluster
+     - detailed route, denser top grid
+     - +28.8
+     - 0
+     - 0.0
+     - 4
+     - 480
+     - 11,484
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - placement
+     - +25.7
+     - 0
+     - -13.3
+     - n/a
+     - n/a
+     - 10,399
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - clock tree
+     - -48.8
+     - -1,499.7
+     - +5.0
+     - n/a
+     - n/a
+     - 11,324
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - global route
+     - +28.2
+     - 0
+     - +0.6
+     - 3
+     - n/a
+     - 11,316
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - detailed route, extracted
+     - +17.4
+     - 0
+     - -7.3
+     - 3
+     - 0
+     - 11,316
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - hold ECO on the routed database
+     - +17.4
+     - 0
+     - +3.1
+     - n/a
+     - 0
+     - 11,318
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - flat timing, func and shift, SS TT FF
+     - +57.8
+     - 0
+     - +3.1
+     - n/a
+     - n/a
+     - n/a
+     - Top grid and review cases
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
