@@ -189,45 +189,81 @@ the workload window at TT.
      - Run
    * - tile
      - VDD
-     - 0.19% (1.36 mV)
-     - 0.24% (1.70 mV)
+     - 0.195% (1.36 mV)
+     - 0.243% (1.70 mV)
      - 0.6%
-     - tile whole sign-off on fb10eab, 25.52 mW
+     - tile whole sign-off on af7fc8d, 25.52 mW
    * - tile
      - VSS
-     - 0.19% (1.32 mV)
-     - 0.24% (1.65 mV)
+     - 0.189% (1.32 mV)
+     - 0.236% (1.65 mV)
      - 0.6%
      - as above
    * - top
      - VDD
-     - 2.47% (17.3 mV)
-     - 3.09%
+     - 1.266% (8.86 mV)
+     - 1.582% (11.08 mV)
      - 2.4%
-     - cluster whole sign-off on 312907e (full M5-M8 arrays), 448 mW
+     - cluster whole sign-off on 1bd9851, 448 mW
    * - top
      - VSS
-     - not solved
-     - not solved
+     - 1.359% (9.51 mV)
+     - 1.698% (11.89 mV)
      - 2.4%
-     - that run was stopped before it solved VSS
+     - as above
+   * - sum
+     - VDD
+     -
+     - 1.826%
+     - 3.0%
+     - ``make ir-maps`` on both runs
+   * - sum
+     - VSS
+     -
+     - 1.935%
+     - 3.0%
+     - as above
 
-The top misses its share. Its worst nodes are the eight tiles' supply nodes on
-their M6 straps, 1.87 to 2.47% down (four tiles over 1.92%: u_tile_5, u_tile_7,
-u_tile_0 and u_tile_2); the top's own cells see at most 1.43%. The extra drop
-at the tiles must then arise between the top's M8 straps and the tiles' M6
-straps, through the M7 straps over each tile (0.544 um at 5 um a rail) and the
-V6 and V7 cuts, which carry each tile's 25.5 mW; the run's branch currents were
-not split up further to confirm where. The fix that follows is a denser M7 grid
-over the tiles with more cuts, judged again by the top's ir check; it has not
-been made. The grid
-fix of c0b9fda (one row of cuts where M5 meets M8) lowers the cuts to the top's
-own rows; its layout's IR figure is given in the first-pass record.
+Both levels meet their shares, and the sums stay under 3% on both rails. The
+top's worst points are still tile supply nodes, u_tile_5 for VDD at
+(395.23, 304.47) um and u_tile_6 for VSS at (541.30, 226.14) um. The largest
+branch current is 7.1 mA, on an M9 strap next to a VDD bump.
 
-The tile's worst points lie, as before, in the top rows along the north edge,
-where the instruction word's input and hold buffers are packed (VDD at
-(30.00, 67.77) um, VSS at (29.67, 67.50) um). ``make ir-maps`` needs both rails
-of both levels and so fails until the top's VSS is solved.
+The earlier grid (M7 over the tiles at 5 um, M8 and M9 at 10 um) dropped 2.47%
+of VDD at the tiles' supply nodes in the whole run on 312907e. A study on that
+layout, in which the grid was rebuilt in variants and solved with the same
+per-instance power and feed points, showed that most of that drop lay in the
+spreading from the bumps over M8 and M9 (``runs/second_pass.rst``).
+
+The tile's worst points lie in the top rows along the north edge, where the
+instruction word's input and hold buffers are packed (VDD at (30.00, 67.77) um,
+VSS at (29.67, 67.50) um).
+
+Maps of the top
+---------------
+
+Each tile is drawn as one grey box, because the top's solve sees a tile as one
+load at its supply pins, and the tile's own maps below show what lies inside.
+
+.. figure:: images/cluster_VDD_peak.png
+
+   Top, VDD at peak (``build/signoff_cluster``), 0 to 20 mV. North is up.
+
+.. figure:: images/cluster_VDD_125.png
+
+   Top, VDD at 1.25 x peak, the peak map scaled by 1.25, 0 to 20 mV.
+
+.. figure:: images/cluster_VSS_peak.png
+
+   Top, VSS at peak (``build/signoff_cluster``), 0 to 20 mV.
+
+.. figure:: images/cluster_VSS_125.png
+
+   Top, VSS at 1.25 x peak, the peak map scaled by 1.25, 0 to 20 mV.
+
+The drop of the top is highest at the tiles' supply nodes and in the channel
+between the two rows of tiles, where the densest load lies farthest from the
+bumps, and lowest over the SRAM banks.
 
 Maps of the tile
 ----------------
