@@ -1,9 +1,10 @@
 # Cluster hold ECO on the routed database
 #
 # The routed cluster misses hold at a few ends at the fast corner on extracted wires, where the
-# global route's estimates met it. This stage times the routed layout on its extraction, pads
-# only the ends that miss, legalizes the new cells, and routes again the nets whose pins changed
-# or moved; the rest of the wiring stays.
+# global route's estimates met it. This stage times the routed layout on its extraction, repairs
+# slew on the nets that the modes hold constant, pads only the ends near a hold miss, legalizes
+# the new cells, and routes again the nets whose pins changed or moved; the rest of the wiring
+# stays.
 
 source flow/common/open.tcl
 source flow/common/report.tcl
@@ -44,11 +45,24 @@ remove_fillers
 set before [net_signatures $block]
 global_route -start_incremental
 
-# Pad the ends that miss hold by a small margin; the option that leaves the other ends alone is
-# the tool's own, and comes from the tool layer as HOLD_TOOL_ARGS
+# Repair slew and load with the modes' constants lifted. Sign-off checks the slew of every net,
+# also of those that both modes hold constant, which the repairs so far left alone: the first
+# whole run of this layout found the core clock mux select at 0.384 ns and a branch of the scan
+# enable tree at 0.335 ns, against 0.32 at SS. Its extraction read these slews up to 5% above the
+# router's, so 10% is kept in hand.
+unset_case_analysis [get_ports {test_mode scan_en scan_clk}]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Pad the ends that come within a margin of missing hold; the option that leaves the other ends
+# alone is the tool's own, and comes from the tool layer as HOLD_TOOL_ARGS. Sign-off's extraction
+# read one end 5.1 ps worse than the router's (-2.0 ps at FF after a 3 ps margin), so the margin
+# is 8 ps.
+set hold_margin 8
 set hold_args [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
-if {$hold_before < 3} {
-    repair_timing -hold -hold_margin 3 {*}$hold_args
+if {[sta::worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 }
 # The same in shift mode, where scan_clk clocks the ring and core trees alike
 # The session keeps the functional constants unless they are taken off: scan_clk is held low
@@ -58,8 +72,8 @@ read_sdc constraints/epc_cluster_shift.sdc
 set_propagated_clock [all_clocks]
 set shift_hold_before [sta::worst_slack -min]
 puts [format "eco: shift mode hold before %.1f ps" $shift_hold_before]
-if {$shift_hold_before < 3} {
-    repair_timing -hold -hold_margin 3 {*}$hold_args
+if {$shift_hold_before < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_args
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
