@@ -12,7 +12,8 @@ named. The records ``epc_cluster_place.rst``, ``epc_tile_route.rst`` and
 ``epc_cluster_route.rst`` tell how the floorplans, the tile's pins and the first
 routed cluster were reached; the commits that they name belong to an earlier
 history of this repository that was not kept, and their figures are superseded
-by the rows below, which the record ``first_pass.rst`` explains.
+by the rows below, which the records ``first_pass.rst`` and ``second_pass.rst``
+explain.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +359,36 @@ by the rows below, which the record ``first_pass.rst`` explains.
      - n/a
      - n/a
      - n/a
+     - Top grid and review cases
+   * - 1bd9851
+     - cluster
+     - whole sign-off: slew at SS and one hold end at FF fail, IR 1.27% and 1.36% passes
+     - met
+     - 0
+     - -2.0
+     - n/a
+     - 0
+     - 11,318
+     - Top grid and review cases
+   * - 4101344
+     - cluster
+     - ECO stage on the 1bd9851 layout: slew repair, 8 ps hold margin
+     - +17.4
+     - 0
+     - +7.9
+     - n/a
+     - 0
+     - 11,503
+     - Top grid and review cases
+   * - 4101344
+     - cluster
+     - partial sign-off of that ECO layout: electrical and slack pass
+     - +13.6
+     - 0
+     - +2.8
+     - n/a
+     - n/a
+     - 11,503
      - Top grid and review cases
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's

@@ -100,3 +100,80 @@ Flat timing (``make flat-timing``) passes all six runs: func setup +57.8 at SS,
 hold +3.1 at FF, core clock skew 55.8 ps and insertion delay 654.8 ps at SS;
 shift hold +3.1 at FF. The scan shift simulation passes through all 64 chains
 of the final netlist (67,928 flops, 1,061 or 1,062 a chain).
+
+Whole sign-off runs
+-------------------
+
+The tile's whole run on af7fc8d (``build/signoff_tile``, 56 minutes at six
+cores) gives SIGNOFF PASS, the first for the tile. Its figures equal those of
+the run on fb10eab, so ``runs/signoff.csv`` did not change::
+
+    SIGNOFF PASS epc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+An earlier start of that run on e99c08c was stopped, because the testbench
+changed under it, and one on 923efad failed ``design`` on 13 runs, where
+sign-off takes at most 12; ``state_hold`` then moved into ``stores``.
+
+The cluster's whole run on 1bd9851 (``build/signoff_cluster``, at twelve
+cores) passed lock, rebuilt, size, structure, design, equiv, bench, rtl,
+coverage, gatesim, mutants, lvs, drc, placement, crossings, power, parasitics,
+corners, grid, exceptions, constrained, clocks, sdc and macros; its routing
+check had not reported when this was written. DRC passed on
+the denser grid. The IR check measured 1.27% of VDD and 1.36% of VSS at peak,
+and failed only on the pending row for the old drop, which is now removed. Two
+checks failed::
+
+    FAIL  electrical   11 of 13 items passed, 6646 s
+        fail slew/func/SS: 23 pins over; worst u_core_clock_mux.u_mux/A2 0.3837 ns (at most 0.32), load_slew34523/A 0.3348 ns (at most 0.32)
+    FAIL  slack        46 of 48 items passed, 6660 s
+        fail hold/func/FF: -0.002004 ns (at least 0), u_sequencer_4.fetch_run$_DFF_P_/QN to u_bank_command_4.cmd_ce$_DFF_P_/D; 1 of 59575 endpoints miss, by 0.002004 ns in all
+
+The slew misses lie on nets that both modes hold constant: the select of the
+core clock mux, whose inverter was placed 170 um from the multiplexer, and a
+branch of the scan enable tree into bank 1's write data register. The flow's
+repairs and its limit report ran with the modes' constants, under which these
+nets carry no transition, so they never saw them. The hold miss is one end
+that the flow's ECO had left at +3.1 ps on the router's extraction. Both
+misses show in both modes, slew at SS and hold at FF, and setup passed
+everywhere.
+
+The ECO stage now repairs slew and load with the constants lifted, keeping 10%
+of each limit in hand, and pads hold with an 8 ps margin in both modes. Run on
+the routed 1bd9851 layout in a separate build folder, it resized 11 cells,
+added 10 slew buffers and 2,535 hold buffers, routed 5,110 nets again with no
+router marker, and left setup at +17.4 and hold at +7.9 at FF on the router's
+extraction (68,324 cells).
+
+A partial sign-off of that ECO layout (``--only electrical,slack``, out
+``/var/cache/epc-build-eco/signoff_eco``, with the ECO stage as committed in
+4101344) passed both checks::
+
+    PASS  electrical   13 of 13 items passed, 3186 s
+    PASS  slack        48 of 48 items passed, 3189 s
+    figures: period_ns=0.9 setup_slack_ns=0.013568 hold_slack_ns=0.002832
+
+So sign-off reads setup +13.6 and hold +2.8 where the flow reads +17.4 and +7.9:
+the 8 ps hold margin leaves about 3 ps at sign-off. The ECO layout has not had a
+whole run, so its DRC, LVS, equivalence, IR and routing checks are still to be
+judged on it. ``signoff/pending`` lists no row, since every miss of the whole
+run on 1bd9851 either passed there (IR) or passed on the ECO layout.
+
+=====================================  =============  ==============
+figure                                 1bd9851        ECO layout
+=====================================  =============  ==============
+worst slew at SS                       0.384 ns       within 0.32 ns
+hold at FF, sign-off                   -2.0 ps        +2.8 ps
+setup at SS, sign-off                  met            +13.6 ps
+hold at FF, flow                       +3.1 ps        +7.9 ps
+hold buffers                           6,758          9,293
+cells                                  65,809         68,324
+=====================================  =============  ==============
+
+Still open
+----------
+
+- A whole run of both levels on the ECO layout, for SIGNOFF PASS at the top.
+- The 2,535 extra hold buffers. Most hold ends are scan links in the
+  crossbar; stitching the chains by clock-gate branch would shorten them.
+- The study's per-instance power came from the 312907e run, and its figures
+  are not sign-off's.
