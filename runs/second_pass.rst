@@ -82,6 +82,10 @@ and width the check stopped the stage::
 Layout on 1bd9851
 -----------------
 
+.. image:: epc_cluster_route.png
+   :alt: Routed cluster on 1bd9851: the eight tiles in the middle rows, the SRAM
+         banks above and below, and the spine between the tile columns
+
 The cluster was built again from the grid stage on 1bd9851, in about 25 minutes
 at four threads, and routed with no router marker. Global routing left an
 overflow of 3 (2 on M4, 1 on M6), which detailed routing resolved.
