@@ -363,7 +363,7 @@ explain.
    * - 1bd9851
      - cluster
      - whole sign-off: slew at SS and one hold end at FF fail, IR 1.27% and 1.36% passes
-     - met
+     - +11.3
      - 0
      - -2.0
      - n/a

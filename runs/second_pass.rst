@@ -121,8 +121,8 @@ sign-off takes at most 12; ``state_hold`` then moved into ``stores``.
 The cluster's whole run on 1bd9851 (``build/signoff_cluster``, at twelve
 cores) passed lock, rebuilt, size, structure, design, equiv, bench, rtl,
 coverage, gatesim, mutants, lvs, drc, placement, crossings, power, parasitics,
-corners, grid, exceptions, constrained, clocks, sdc and macros; its routing
-check had not reported when this was written. DRC passed on
+corners, grid, exceptions, constrained, clocks, sdc, macros, routing, levels
+and goals, in 3 hours 32 minutes, with setup at +11.3 ps. DRC passed on
 the denser grid. The IR check measured 1.27% of VDD and 1.36% of VSS at peak,
 and failed only on the pending row for the old drop, which is now removed. Two
 checks failed::
@@ -131,6 +131,7 @@ checks failed::
         fail slew/func/SS: 23 pins over; worst u_core_clock_mux.u_mux/A2 0.3837 ns (at most 0.32), load_slew34523/A 0.3348 ns (at most 0.32)
     FAIL  slack        46 of 48 items passed, 6660 s
         fail hold/func/FF: -0.002004 ns (at least 0), u_sequencer_4.fetch_run$_DFF_P_/QN to u_bank_command_4.cmd_ce$_DFF_P_/D; 1 of 59575 endpoints miss, by 0.002004 ns in all
+    SIGNOFF FAIL epc_cluster (not signed off): 27 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, faults, record
 
 The slew misses lie on nets that both modes hold constant: the select of the
 core clock mux, whose inverter was placed 170 um from the multiplexer, and a
@@ -139,7 +140,8 @@ repairs and its limit report ran with the modes' constants, under which these
 nets carry no transition, so they never saw them. The hold miss is one end
 that the flow's ECO had left at +3.1 ps on the router's extraction. Both
 misses show in both modes, slew at SS and hold at FF, and setup passed
-everywhere.
+everywhere. The run wrote the cluster's figures to ``runs/signoff.csv``, its first record
+there (448 mW, 46,437 synthesized cells, 119,444 timed ends).
 
 The ECO stage now repairs slew and load with the constants lifted, keeping 10%
 of each limit in hand, and pads hold with an 8 ps margin in both modes. Run on
@@ -167,7 +169,7 @@ figure                                 1bd9851        ECO layout
 =====================================  =============  ==============
 worst slew at SS                       0.384 ns       within 0.32 ns
 hold at FF, sign-off                   -2.0 ps        +2.8 ps
-setup at SS, sign-off                  met            +13.6 ps
+setup at SS, sign-off                  +11.3 ps       +13.6 ps
 hold at FF, flow                       +3.1 ps        +7.9 ps
 hold buffers                           6,758          9,293
 cells                                  65,809         68,324
