@@ -390,6 +390,16 @@ explain.
      - n/a
      - 11,503
      - Top grid and review cases
+   * - 4101344
+     - cluster
+     - flat timing of the ECO layout, func and shift, SS TT FF
+     - +57.8
+     - 0
+     - +5.4
+     - n/a
+     - n/a
+     - n/a
+     - Top grid and review cases
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy

@@ -158,6 +158,11 @@ A partial sign-off of that ECO layout (``--only electrical,slack``, out
     PASS  slack        48 of 48 items passed, 3189 s
     figures: period_ns=0.9 setup_slack_ns=0.013568 hold_slack_ns=0.002832
 
+Built again in ``build/`` on 4101344, the ECO gives the same netlist byte for
+byte. Flat timing of it passes all six runs: func setup +57.8 at SS, hold +5.4
+at FF in both modes, core clock skew 55.9 ps and insertion delay 654.9 ps at
+SS.
+
 So sign-off reads setup +13.6 and hold +2.8 where the flow reads +17.4 and +7.9:
 the 8 ps hold margin leaves about 3 ps at sign-off. The ECO layout has not had a
 whole run, so its DRC, LVS, equivalence, IR and routing checks are still to be
