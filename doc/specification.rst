@@ -674,6 +674,35 @@ the die is therefore 580 x 520 um. The 96 macros take 134,800 um2 of its
 and ``ctl_stop`` on the west edge, and the test and scan ports on the south
 edge. Signals at the top use M1 to M7, and M8 and M9 carry power only.
 
+Outlines
+--------
+
+The outlines follow from the frozen netlist. They are goals of sign-off, on
+the die area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 22 20
+
+   * - Level
+     - Derivation
+     - Die
+     - Goal
+   * - Tile
+     - core 133.92 x 66.96 um, 64% of the frozen netlist's cell area with its
+       scan flops at 2:1, and four rows on every side
+     - 136.08 x 69.12 um, 9,406 um2
+     - at most 9,410 um2
+   * - Cluster
+     - eight tiles with 10 um channels, the 40 um spine, the eight banks and
+       their strips, 5 um edge margins
+     - 614.3 x 530.3 um, 325,753 um2
+     - at most 325,800 um2
+
+The first cut above (580 x 520 um, tile 128 x 64 um) came before synthesis;
+the tile grew with the scan flops and the cluster with the SRAM row gap and
+the edge margins.
+
 
 Power grid
 ==========

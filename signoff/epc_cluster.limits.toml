@@ -82,3 +82,9 @@ min = 192
 [[goal]]
 figure = "bench_cycles_per_emulated_clock"
 max = 256
+
+# Outline at RTL freeze: eight tiles with 10 um channels, the 40 um spine, the eight banks and
+# their strips give a die of 614.3 x 530.3 um, 325,753 um2
+[[goal]]
+figure = "die_area_um2"
+max = 325800

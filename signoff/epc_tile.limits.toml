@@ -23,3 +23,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the core holds the frozen netlist with its scan flops at 64%
+# utilization, 133.92 x 66.96 um at 2:1, and four rows on every side give a die of
+# 136.08 x 69.12 um, 9,406 um2
+[[goal]]
+figure = "die_area_um2"
+max = 9410
