@@ -54,12 +54,12 @@ Register map
        3 ``link_underrun``; 4 ``bist_refused``; 5 ``load_enable_refused``
    * - 0x05
      - ``DISCARD``
-     - read only, a write clears
+     - read, a write clears
      - 0x0000
      - 15:0 link words discarded while stopped
    * - 0x06
      - ``GUARD_MISS``
-     - read only, a write clears
+     - read, a write clears
      - 0x0000
      - 15:0 guard steps passed unexecuted
    * - 0x08
@@ -99,7 +99,8 @@ Register map
      - bit b of address 0x10 + j: macro 16j + b failed the last BIST
 
 Macro i in ``BIST_FAIL`` is macro i mod 12 of tile i / 12, which holds lanes
-2(i mod 12) and 2(i mod 12) + 1 of that tile.
+2(i mod 12) and 2(i mod 12) + 1 of that tile. The fail bits are cleared when a
+BIST starts and by a core reset.
 
 
 Control and status
@@ -138,7 +139,7 @@ Control and status
      - a load command's header has been taken and its check word has not
    * - 2
      - ``bist_busy``
-     - the BIST is running
+     - an accepted ``bist_start`` is pending or the BIST is running
    * - 3
      - ``bist_done``
      - the last BIST has finished; cleared when the next one starts
@@ -149,6 +150,10 @@ Control and status
      - ``stop_pending``
      - a stop has been taken and the last emulated clock has not yet been
        fetched to its end
+
+The write that starts the BIST sets ``bist_busy`` one core cycle ahead of the
+BIST itself, and for that cycle ``bist_done`` and ``bist_pass`` still show the
+previous BIST.
 
 .. list-table:: ``FLAGS``
    :header-rows: 1
@@ -238,6 +243,106 @@ register as it was and sets its flag.
        while the cluster runs, until step 255 of its last emulated clock has
        been fetched, is ignored without a flag.
 
-Where a start and a ring write take effect at the same edge, the start wins
-and the write is refused. Where a core update and a ring write meet on one
-register, the outcome is given in *Cluster interface* (Where requests meet).
+Where a start and a ring write take effect at the same edge, the start wins,
+and the write's request to set ``load_enable`` or ``bist_start`` is refused.
+Where a core update and a ring write meet on one register, the outcome is
+given in *Cluster interface* (Where requests meet).
+
+
+Testbench runs
+==============
+
+The table gives, for each register, the testbench runs (``+test=NAME``) whose
+code reads or writes it, directly or through the bench's shared tasks. Every
+run writes ``CONTROL``, most of them to set and clear ``load_enable`` around a
+program load. Every run that executes a program reads ``STATUS`` to see the
+cluster stopped at the end, and every run but ``bist_stuck`` checks
+``FLAGS``, ``DISCARD``, ``GUARD_MISS``, ``CYCLES`` and ``EMUL_CLOCKS`` against
+the reference model after its last run (``check_registers``). The writes to
+read-only registers check that they are ignored (``ring``) or serve as
+harmless requests cut by a ring reset (``reset_ring``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Address
+     - Register
+     - Read by
+     - Written by
+   * - 0x00
+     - ``ID``
+     - ``ring``, ``reset_core``, ``reset_ring``
+     - ``ring``, ``reset_ring``
+   * - 0x01
+     - ``CONFIG``
+     - ``workload``, ``ring``, ``reset_core``
+     - ``ring``
+   * - 0x02
+     - ``CONTROL``
+     - ``control``, ``ring``, ``reset_core``, ``reset_ring``, ``bist``,
+       ``bist_stuck``
+     - every run, and ``bist_start`` by ``ring``, ``reset_core``, ``bist``
+       and ``bist_stuck``
+   * - 0x03
+     - ``STATUS``
+     - every run
+     - ``ring``
+   * - 0x04
+     - ``FLAGS``
+     - every run but ``bist_stuck``
+     - ``load``, ``link``, ``control``, ``ring``, ``bist``
+   * - 0x05
+     - ``DISCARD``
+     - every run but ``bist_stuck``
+     - ``link``, ``ring``, ``reset_core``, ``bist``
+   * - 0x06
+     - ``GUARD_MISS``
+     - every run but ``bist_stuck``
+     - ``guards``, ``ring``
+   * - 0x08, 0x0B
+     - ``CYCLES``
+     - every run but ``bist_stuck``
+     - ``ring``
+   * - 0x09, 0x0A
+     - ``CYCLES``
+     - every run but ``bist_stuck``
+     - none
+   * - 0x0C
+     - ``EMUL_CLOCKS``
+     - every run but ``bist_stuck``
+     - none
+   * - 0x0D
+     - ``EMUL_CLOCKS``
+     - every run but ``bist_stuck``
+     - ``ring``
+   * - 0x10, 0x15
+     - ``BIST_FAIL``
+     - ``ring``, ``reset_core``, ``bist``, ``bist_stuck``
+     - ``ring``
+   * - 0x11 to 0x14
+     - ``BIST_FAIL``
+     - ``ring``, ``reset_core``, ``bist``, ``bist_stuck``
+     - none
+   * - 0x07, 0x0E, 0x16, 0x82, 0xC5, 0xFF (not mapped)
+     - none
+     - ``ring``
+     - ``ring``
+
+Every register is read by at least one run, and ``ring`` and ``reset_core``
+read each one against its reset value. Every field is read with a value that
+the run checks, and every bit of ``STATUS`` and ``FLAGS`` is read as 1 in at
+least one run. No run checks the following:
+
+- No run writes 0x09, 0x0A, 0x0C or 0x11 to 0x14, so the rule that a write to
+  a read-only register is ignored is checked only at the other read-only
+  addresses.
+- No run reaches 65,536 execution cycles (256 emulated clocks). Bits 63:16 of
+  ``CYCLES`` and 31:16 of ``EMUL_CLOCKS``, and the snapshots that hold them,
+  are therefore only read as 0, and the carry out of bit 15 is not checked.
+- No run brings ``DISCARD`` or ``GUARD_MISS`` to their saturation at 0xFFFF,
+  or ``EMUL_CLOCKS`` to its wrap.
+- ``BIST_FAIL`` is read as 1 only in the bit of the macro into which
+  ``bist_stuck`` plants its stuck cell, which the seed selects (macro 50, bit 2
+  of 0x13, at seed 1 on commit dc16e82). In any one seed every other fail bit
+  is read only as 0.
