@@ -149,6 +149,7 @@ all: epc_tile epc_tile-eq
 -include flow/cluster/cluster.mk
 include scripts/checks.mk
 include tools/checks.mk
+include tools/bist.mk
 
 # Hand-off views of both levels: layout, abstract, timing models of the three corners, routed
 # netlist, extracted wires and the constraints of both modes, with their digests
@@ -176,36 +177,128 @@ handoff: $(HANDOFF)/epc_tile/SHA256SUMS $(HANDOFF)/epc_cluster/SHA256SUMS
 all: handoff
 
 # Continuous integration
-# The function checks of both levels run beside the flow; the checks of the layouts follow it.
+# make -j 5 ci runs five lanes side by side, each one step at a time, and their threads add up to
+# the machine's 15 cores: the flow and the own checks at THREADS each, the cluster's function
+# checks and the tile's sign-off runs at 3 each, and the drawings at 1. A step that needs a cluster
+# file asks for the tile's views first, since make would otherwise build a view and the cluster's
+# synthesis at once.
 CI := $(BUILD)/ci
-.PHONY: ci ci-function-tile ci-function-cluster ci-flow ci-layout ci-checks ci-equivalence signoff
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_FUNCTION_CORES := 3
+CI_RUN_CORES := 3
+CI_CHECK_CORES := $(THREADS)
 
+.PHONY: ci ci-flow ci-runs ci-checks ci-drawings ci-tile-views ci-function-tile ci-function-cluster
+.PHONY: ci-early-tile ci-layout-tile ci-early-cluster ci-flat-timing ci-test-flat-timing
+
+ci: ci-flow ci-function-cluster ci-runs ci-checks ci-drawings
+
+# Flow of both levels, then the scan shift through the cluster's final netlist
+ci-flow: $(TILE)/7_route.def .WAIT ci-tile-views .WAIT $(CLUSTER)/$(CLUSTER_FINAL).v $(TILE)/7_route.v \
+    .WAIT scan-sim-cluster
+
+# Function checks of the tile, its routed layout's checks and the cluster's early run
+ci-runs: ci-function-tile .WAIT ci-layout-tile .WAIT ci-early-cluster
+
+# Own checks and equivalence, in the order in which the flow writes their inputs
+ci-checks: $(TILE)/eq_1_synth/result.txt .WAIT ci-early-tile \
+    .WAIT $(TILE)/4_place.v .WAIT test-own-checks .WAIT $(TILE)/eq_4_place/result.txt \
+    .WAIT $(TILE)/7_route.v .WAIT scan-sim-tile .WAIT $(TILE)/eq_7_route/result.txt \
+    .WAIT ci-tile-views .WAIT $(CLUSTER)/1_synth.v .WAIT reset-xcheck \
+    .WAIT $(CLUSTER)/eq_1_synth/result.txt .WAIT test-equivalence \
+    .WAIT test-checks .WAIT $(CLUSTER)/eq_4_place/result.txt \
+    .WAIT ci-flat-timing .WAIT ci-test-flat-timing .WAIT $(CLUSTER)/eq_$(CLUSTER_FINAL)/result.txt
+
+# GDS and pictures of both levels on one thread
+ci-drawings: export MAGICK_THREAD_LIMIT := 1
+ci-drawings: $(TILE)/7_route.gds .WAIT $(TILE)/epc_tile.png .WAIT ci-tile-views .WAIT $(CLUSTER)/epc_cluster.png \
+    .WAIT $(CLUSTER)/$(CLUSTER_FINAL).gds .WAIT $(CLUSTER)/epc_cluster_route.png
+
+# Tile views, one at a time
+ci-tile-views: $(TILE)/views/epc_tile_SS.lib .WAIT $(TILE)/views/epc_tile_FF.lib .WAIT \
+    $(TILE)/views/epc_tile_TT.lib .WAIT $(TILE)/views/epc_tile.lef
+
+# Function checks, which need only the sources
 ci-function-tile:
-	signoff run signoff/epc_tile.toml --only lock,design,bench,mutants --out $(CI)/function_tile
+	signoff run signoff/epc_tile.toml -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) --out $(CI)/function_tile
 
 ci-function-cluster:
-	signoff run signoff/epc_cluster.toml --only lock,design,bench,mutants --out $(CI)/function_cluster
+	signoff run signoff/epc_cluster.toml -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS) \
+	    --out $(CI)/function_cluster
 
-ci-flow: epc_tile epc_cluster
+# Early runs and the routed tile's layout checks
+ci-early-tile: $(TILE)/4_place.def
+	signoff run signoff/epc_tile.toml -j $(CI_CHECK_CORES) --early $(TILE)/4_place.def --out $(CI)/early_tile
 
-ci-layout: ci-flow
-	signoff run signoff/epc_tile.toml --early $(TILE)/4_place.def --out $(CI)/early_tile
-	signoff run signoff/epc_tile.toml --only placement,macros,grid,routing,slack --out $(CI)/layout_tile
-	signoff run signoff/epc_cluster.toml --early $(CLUSTER)/4_place.def --out $(CI)/early_cluster
+ci-layout-tile: $(TILE)/7_route.def $(TILE)/7_route.gds
+	signoff run signoff/epc_tile.toml -j $(CI_RUN_CORES) --only placement,macros,grid,routing,slack \
+	    --out $(CI)/layout_tile
 
-ci-checks: ci-flow
-	$(MAKE) check-floorplan-tile check-floorplan-cluster check-vt test-checks
-	$(MAKE) flat-timing test-flat-timing
-	$(MAKE) scan-sim-tile scan-sim-cluster reset-xcheck test-own-checks
+ci-early-cluster: ci-tile-views .WAIT $(CLUSTER)/4_place.def
+	signoff run signoff/epc_cluster.toml -D build=$(BUILD) -j $(CI_RUN_CORES) --early $(CLUSTER)/4_place.def \
+	    --out $(CI)/early_cluster
 
-ci-equivalence: ci-flow
-	$(MAKE) epc_tile-eq epc_cluster-eq test-equivalence
+# Flat timing and its cases, each in a make of its own
+# Their settings take the routed top's extraction only if it exists when make starts, which in a
+# fresh build it does not, so a second make reads them once the flow has written it.
+CI_FLAT_INPUTS := $(CLUSTER)/$(CLUSTER_FINAL).v $(CLUSTER)/$(CLUSTER_FINAL).spef $(TILE)/7_route.v \
+    $(TILE)/7_route.spef
 
-ci:
-	$(MAKE) -j 3 ci-function-tile ci-function-cluster ci-flow
-	$(MAKE) ci-layout ci-checks ci-equivalence
+ci-flat-timing: ci-tile-views .WAIT $(CI_FLAT_INPUTS)
+	$(MAKE) --no-print-directory flat-timing FLAT_CLUSTER_SPEF=$(CLUSTER)/$(CLUSTER_FINAL).spef
 
-# Whole sign-off of every level, the tile first
-signoff: epc_tile epc_cluster
-	signoff run signoff/epc_tile.toml --out $(BUILD)/signoff_tile
-	signoff run signoff/epc_cluster.toml --out $(BUILD)/signoff_cluster
+ci-test-flat-timing: ci-tile-views .WAIT $(CI_FLAT_INPUTS)
+	$(MAKE) --no-print-directory test-flat-timing FLAT_CLUSTER_SPEF=$(CLUSTER)/$(CLUSTER_FINAL).spef
+
+# Sign-off
+# make signoff rebuilds both levels, runs the whole sign-off of the tile and then of the cluster,
+# and then the own checks on the same build. Every step runs even when an earlier one fails; the
+# verdicts and the checks' results are printed at the end, and any failure fails the target.
+SIGNOFF_CORES := 12
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_CHECKS := flat-timing scan-sim-tile scan-sim-cluster reset-xcheck check-floorplan-tile \
+    check-floorplan-cluster check-vt ir-maps bist-sim-cluster
+
+.PHONY: signoff signoff-run-tile signoff-run-cluster signoff-checks
+
+signoff: epc_tile epc_cluster .WAIT signoff-run-tile .WAIT signoff-run-cluster .WAIT signoff-checks
+	@echo "signoff: results"
+	@failed=0; \
+	for level in epc_tile epc_cluster; do \
+	    verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log 2> /dev/null | tail -n 1); \
+	    echo "  $${verdict:-$$level: no verdict line, log $(SIGNOFF_LOGS)/$$level.log}"; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$level.exit 2> /dev/null)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    status=$$(cat $(SIGNOFF_LOGS)/$$check.exit 2> /dev/null); \
+	    if [ "$$status" = 0 ]; then \
+	        echo "  $$check: pass"; \
+	    elif [ -n "$$status" ]; then \
+	        echo "  $$check: FAIL, exit $$status"; failed=$$((failed + 1)); \
+	    else \
+	        echo "  $$check: FAIL, not run"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed failed"; exit 1; fi
+
+# Whole runs, whose exit status and output are kept for the results
+signoff-run-tile:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/epc_tile.exit
+	{ signoff run signoff/epc_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_tile; \
+	    echo $$? > $(SIGNOFF_LOGS)/epc_tile.exit; } 2>&1 | tee $(SIGNOFF_LOGS)/epc_tile.log
+
+signoff-run-cluster:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/epc_cluster.exit
+	{ signoff run signoff/epc_cluster.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_cluster; \
+	    echo $$? > $(SIGNOFF_LOGS)/epc_cluster.exit; } 2>&1 | tee $(SIGNOFF_LOGS)/epc_cluster.log
+
+# Own checks, each in a make of its own, so that a failure stops none of the others
+signoff-checks:
+	mkdir -p $(SIGNOFF_LOGS); \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check FLAT_CLUSTER_SPEF=$(CLUSTER)/$(CLUSTER_FINAL).spef; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$check.exit; \
+	done
