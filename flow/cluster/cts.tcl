@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_buffers {}
+set sram_cells {}
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -32,6 +33,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $buffer setLocation [expr {[$box xMin] - 2 * $units}] [expr {[$box yMin] - $units}]
     $buffer setPlacementStatus PLACED
     lappend sram_buffers sram_clock_buffer_$index
+    dict set sram_cells $index [$inst getName]
     incr index
 }
 puts "cts: $index SRAM clock pins behind buffers of their own"
@@ -47,6 +49,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$skew_bound
 report_cts -out_file $::env(BLOCK_DIR)/reports/5_cts_tree.txt
 unset_dont_touch [get_cells $sram_buffers]
+
+# Stitch the chains again in clock tree order. The stitch at placement goes by location alone, and
+# its links between clock gate branches took most of the hold buffers.
+source flow/cluster/scan_order.tcl
 
 # Legalize the tree's buffers
 detailed_placement
@@ -178,6 +184,73 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
+
+# Clock the SRAMs ahead of the registers that feed them. The SRAM's view holds its inputs for
+# 50 ps at every corner, more than a register's clock to output at FF, so a balanced SRAM clock
+# left its inputs about 30 ps short of hold. Each round moves the input of an SRAM's clock buffer
+# one level up the tree where the SRAM's inputs miss the hold target, and takes the move back
+# where their setup slack falls below the floor; they had over 200 ps at placement.
+proc sram_input_slacks {name} {
+    set hold 1e9
+    set setup 1e9
+    foreach pin [get_pins -of_objects [get_cells [list $name]] -filter "direction == input"] {
+        if {[string match */clk [get_full_name $pin]]} continue
+        foreach {kind property} {hold slack_min setup slack_max} {
+            set value [get_property $pin $property]
+            if {[string is double -strict $value] && $value < [set $kind]} {
+                set $kind $value
+            }
+        }
+    }
+    list $hold $setup
+}
+set sram_hold_target 15
+set sram_setup_floor 80
+set sram_fixed {}
+set sram_levels {}
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set moved {}
+    dict for {index name} $sram_cells {
+        if {[dict exists $sram_fixed $index]} continue
+        if {[lindex [sram_input_slacks $name] 0] >= $sram_hold_target} continue
+        set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+        set net [$input getNet]
+        set parent [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_* [$parent getName]]} {
+            dict set sram_fixed $index 1
+            continue
+        }
+        $input disconnect
+        $input connect [[$parent findITerm A] getNet]
+        lappend moved $index $net
+    }
+    if {[llength $moved] == 0} break
+    estimate_parasitics -placement
+    set undone 0
+    foreach {index net} $moved {
+        if {[lindex [sram_input_slacks [dict get $sram_cells $index]] 1] < $sram_setup_floor} {
+            set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+            $input disconnect
+            $input connect $net
+            dict set sram_fixed $index 1
+            incr undone
+        } else {
+            dict incr sram_levels $index
+        }
+    }
+    puts "cts: SRAM clocks, round $round: [expr {[llength $moved] / 2 - $undone}] moved up a level, $undone taken back"
+}
+estimate_parasitics -placement
+set sram_hold 1e9
+set sram_setup 1e9
+dict for {index name} $sram_cells {
+    lassign [sram_input_slacks $name] hold setup
+    set sram_hold [expr {min($sram_hold, $hold)}]
+    set sram_setup [expr {min($sram_setup, $setup)}]
+}
+puts [format "cts: %d SRAM clocks moved up, by %d levels in all; SRAM inputs hold %.1f ps, setup %.1f ps" \
+    [dict size $sram_levels] [tcl::mathop::+ 0 {*}[dict values $sram_levels]] $sram_hold $sram_setup]
 report_macros 5_cts_before_repair
 
 # Repair setup, then hold at both corners. The SRAM inputs need hold buffers at every corner,
