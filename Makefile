@@ -148,6 +148,7 @@ all: epc_tile epc_tile-eq
 
 -include flow/cluster/cluster.mk
 include scripts/checks.mk
+include scripts/hold.mk
 include tools/checks.mk
 include tools/bist.mk
 
