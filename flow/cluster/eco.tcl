@@ -57,9 +57,9 @@ set_propagated_clock [all_clocks]
 
 # Pad the ends that come within a margin of missing hold; the option that leaves the other ends
 # alone is the tool's own, and comes from the tool layer as HOLD_TOOL_ARGS. Sign-off's extraction
-# read one end 5.1 ps worse than the router's (-2.0 ps at FF after a 3 ps margin), so the margin
-# is 8 ps.
-set hold_margin 8
+# reads hold at FF up to 8.7 ps worse than the router's on the same ends (14,549 ends under 20 ps
+# compared on the 4101344 layout), so the margin is 12 ps.
+set hold_margin 12
 set hold_args [expr {[info exists ::env(HOLD_TOOL_ARGS)] ? $::env(HOLD_TOOL_ARGS) : ""}]
 if {[sta::worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin {*}$hold_args
