@@ -3,10 +3,12 @@ Design review
 =============
 
 The plan was reviewed before design work, from the statement of work and the
-plan alone. Concrete cases were worked through it step by step: area and pin
-counts against the floorplan, timing budgets across boundaries and corners,
-the clock and power plans, and the design's own hazards. Only faults shown
-with a failing case were kept, and the plan was changed as each row states.
+plan alone. Concrete cases were worked through it step by step, among them
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the hazards of the design. Only
+faults shown with a failing case were kept, and the plan was changed as each
+row states. The figures in the failing cases are estimates and derivations
+of the plan, not results of runs.
 The testbench runs named below are selected with ``+test=NAME``.
 
 Findings R1 to R11 are those of the first review. A second review of the
@@ -49,14 +51,15 @@ revised plan found the cases S1 to S6.
      - ``exchange``: a sender skipping in a scheduled slot
    * - R4
      - Merging 24 lanes into the exchange and guard registers in the
-       evaluation cycle: 0.767 ns of derated lane path, about 0.13 ns of OR
-       and 120 um of wire leave about -56 ps.
+       evaluation cycle leaves about -56 ps, estimated from 0.767 ns of
+       derated lane path, about 0.13 ns of OR and 120 um of wire.
      - serious
      - Lane output flops at edge k + 1, east-edge registers at k + 2. The
        exchange latency becomes s + 4, and the guard loop keeps one address
        stage within 7 cycles.
      - tile sign-off timing after placement at the slow corner, with scan,
-       clock gates, OCV and uncertainty; ``guards``: guard distance exactly 7
+       clock gates, OCV and uncertainty; ``guards``: guard distance of 7,
+       the minimum
    * - R5
      - Link words in flight after a stop were decoded as write commands, a
        start in mid-command left a row half written, and in run mode a word
@@ -78,13 +81,14 @@ revised plan found the cases S1 to S6.
      - ``reset_ring``, ``reset_core``: each reset alone in mid-traffic, then
        an access in the first cycle after it ends
    * - R7
-     - SRAM power counted twice: the kit's Liberty gives about 3.1 mW a macro
-       and signoff adds 2.0 mW, so 96 x 5.1 = 491 mW against 192 mW.
+     - SRAM power was counted twice. The kit's Liberty gives about 3.1 mW a
+       macro and sign-off adds the estimated 2.0 mW, which comes to
+       96 x 5.1 = 491 mW against 192 mW.
      - serious
      - The build uses a copy of the macro's Liberty without power groups, with
        its timing unchanged.
      - ``workload`` for the activity; cluster sign-off power and IR with
-       192 mW of macro power
+       192 mW of macro power, an estimate
    * - R8
      - The per-lane estimate gives about 40,000 cells at 24 lanes, not
        37,000, so the sizing rule may pick 22 lanes and 11 macros.
@@ -118,9 +122,9 @@ revised plan found the cases S1 to S6.
        ``guards`` obey it
    * - S1
      - The tile saw ``step_active`` low both while stopped and in a skipped
-       step. At every stop its exchange registers either shifted on, losing
+       step. At a stop its exchange registers either shifted on, losing
        the words of steps 253 to 255, or they stalled in skipped steps too,
-       moving every later slot.
+       moving all later slots.
      - serious
      - A registered ``run`` input at the tile alone enables the exchange
        registers, so they advance in skipped steps and freeze while stopped.
@@ -130,8 +134,8 @@ revised plan found the cases S1 to S6.
        neighbor was either sent, overwriting a held copy with a stale value,
        or left out, which the receiver took for an underrun.
      - serious
-     - ``link_in_flag`` and ``link_out_flag``, with valid for every scheduled
-       slot; an underrun only when valid is missing.
+     - ``link_in_flag`` and ``link_out_flag``, with valid for each scheduled
+       slot, and an underrun only when valid is missing.
      - ``link``; ``exchange``: an unflagged link word at a receiving tile
    * - S3
      - Block 20 to 200 computes its guard for the next emulated clock at
@@ -144,7 +148,7 @@ revised plan found the cases S1 to S6.
        its last steps checked
    * - S4
      - A frozen link output kept ``link_out_valid`` high while stopped, and
-       the neighbor took the same word again in every stopped cycle.
+       the neighbor took the same word again in each stopped cycle.
      - serious
      - ``link_out_valid`` is low while stopped, and the held word is offered
        once after the restart.

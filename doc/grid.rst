@@ -6,8 +6,7 @@ The cluster has one always-on rail pair, VDD and VSS, at 0.7 V. Supply enters
 only at flip-chip bumps over the whole die and runs down the top's grid to the
 tiles and SRAMs, whose own grids carry it to the cells. Static IR drop is judged
 for each level by sign-off, at the peak power of one workload, and the drops of
-the two levels add. This note tells you how the grid is built, how the drop is
-measured and mapped, and what the runs so far have measured.
+the two levels add.
 
 
 Bumps
@@ -16,16 +15,17 @@ Bumps
 The bumps form a 50 um checkerboard of VDD and VSS, centred on the die. A bump
 carries VDD where its column and row numbers add up to an even number, and VSS
 elsewhere. On the current floorplan (614.3 x 530.3 um) this gives 12 columns
-and 11 rows from (32.15, 15.14) um, 132 bumps, 66 of each rail.
+and 11 rows from (32.15, 15.14) um, 132 bumps, 66 of each rail (grid stage on
+1bd9851).
 
 Each bump has a 20 um pad over the M9 straps. The M9 straps of the two rails
-alternate 2.5 um apart, so four straps of the bump's own rail lie under every
-pad wherever it falls. Each bump is fed on these four straps at five points
-4 um apart along them, twenty feed points a bump and 1,320 a rail. The grid stage of the
-cluster writes the points to ``build/epc_cluster/bumps.toml``, and
+alternate 2.5 um apart, and four straps of the bump's rail lie under each pad,
+wherever it falls. Each bump is fed on these four straps at five points 4 um
+apart along them, twenty feed points a bump and 1,320 a rail. The grid stage
+of the cluster writes the points to ``build/epc_cluster/bumps.toml``, and
 ``make epc_cluster-bumps`` copies them to ``signoff/epc_cluster.bumps.toml``,
-where sign-off reads them as the supply sources. Run it again whenever the die
-or the grid changes.
+where sign-off reads them as the supply sources. Run it again after you change
+the die or the grid.
 
 
 Layers and straps
@@ -99,11 +99,11 @@ more apart, over the kit's 1.0 um spacing for wide metal.
 No M8 strap may lie across the edge of a tile's grid (the tile plus a 0.5 um
 halo). Such a strap carries both the top's stacked vias from M5 outside the
 edge and the tile grid's V7 cuts inside it, and the two break the cut spacing
-(480 router markers on V7 and M7 in the first layout of the denser grid). The
-grid stage therefore picks the M8 offset that leaves the tile edges the most
-room, 0.126 um on the current floorplan, stops when no offset leaves 0.1 um,
-and checks the built straps against the edges. The M8 straps are narrower than
-those on M9 to make that room.
+(480 router markers on V7 and M7 in the first layout of the denser grid, on
+bcbcfd4). The grid stage therefore picks the M8 offset that leaves the tile
+edges the most room, 0.126 um on the current floorplan (1bd9851). It stops when
+no offset leaves 0.1 um, and it checks the built straps against the edges. The
+M8 straps are narrower than those on M9 to make that room.
 
 The tile's grid is built by ``flow/tile/pdn.tcl`` and the top's by
 ``flow/cluster/pdn.tcl``.
@@ -114,41 +114,42 @@ IR budget and peak load
 
 The specification (Power grid) limits the static drop on each rail to 3% of
 the supply at 1.25 times peak power and shares it out: 0.6% to the tile and
-2.4% to the top. Static drop is linear in current, so a drop at 1.25 times peak
-is exactly 1.25 times the drop at peak, and every map and figure at 1.25 x peak
-below is the peak result scaled by 1.25. Sign-off measures at peak, so its
-limits (``ir_drop_pct``) are 0.48% for the tile and 1.92% for the top.
+2.4% to the top. Because static drop is linear in current, a drop at 1.25
+times peak is 1.25 times the drop at peak. The maps and figures at 1.25 x peak
+below are the peak results scaled by 1.25. Sign-off measures at peak, and its
+limits (``ir_drop_pct``) are therefore 0.48% for the tile and 1.92% for the
+top.
 
-Sign-off does not add the levels. ``scripts/ir_maps.py`` does: it adds the
-worst drops of both levels on each rail at 1.25 times peak and fails when the
-sum is over 3%, or when a level or rail has no results. The sum takes the worst
-point of each level, wherever it lies, so it bounds the drop that any cell
-sees.
+Sign-off does not add the levels. The sum is taken by ``make ir-maps``
+(``scripts/ir_maps.py``), which adds the worst drops of both levels on each
+rail at 1.25 times peak and fails when the sum is over 3%, or when a level or
+rail has no results. The sum takes the worst point of each level, wherever it
+lies, so it bounds the drop that any cell sees.
 
-Peak power comes from the testbench's sustained workload (test ``workload``):
-every lane of every tile is busy in every step for ten emulated clocks, every
-guard reads true, and the truth tables and link words are random. Sign-off
+Peak power comes from the testbench's sustained workload (test ``workload``).
+In it, all lanes of all tiles are busy in each step for ten emulated clocks,
+all guards read true, and the truth tables and link words are random. Sign-off
 takes the power between ``workload_start_ns`` and ``workload_end_ns``, the
-figures that the run prints once its pipeline is full and before it drains
-(the ``[power]`` window of each sign-off configuration), at the typical corner.
+figures that the run prints once its pipeline is full and before it drains (the
+``[power]`` window of each sign-off configuration), at the typical corner.
 
 Each of the 96 instruction SRAMs counts 2.0 mW at full read rate, which sign-off
-adds on top of the SRAM's Liberty view. The kit's view carries its own clock
-energy and leakage, so the build gives sign-off a copy of it without power
-groups (``build/epc_cluster/fakeram_256x128.lib``). The 2.0 mW is an estimate,
-since the abstract SRAMs carry no power data, so every IR figure of the top,
-which carries the SRAMs' current, is an estimate too.
+adds on top of the SRAM's Liberty view. Because the kit's view already
+carries clock energy and leakage, the build gives sign-off a copy of it
+without power groups (``build/epc_cluster/fakeram_256x128.lib``). The 2.0 mW
+is an estimate, since the abstract SRAMs carry no power data. Any IR figure of
+the top, which carries the SRAMs' current, is therefore an estimate too.
 
 
 Measuring the drop
 ==================
 
 Each level's drop comes from sign-off's ir check, which solves the grid with
-every cell's power and writes, for each rail, the voltage at every cell's
+the power of each cell and writes, for each rail, the voltage at every cell's
 supply terminal (``ir/NET.voltage.csv``) and the current in every grid branch
 (``ir/NET.current.csv``). The tile is measured alone, fed over its M6 supply
-pins. The top is measured from the bumps, with every tile drawing its own
-run's power at its pins.
+pins. The top is measured from the bumps, with each tile drawing the power of
+the tile's run at its pins.
 
 The tile's figures come from its whole sign-off (``make epc_tile-signoff``,
 out ``build/signoff_tile``), whose ``[power]`` window is the workload's peak,
@@ -175,7 +176,8 @@ Measured figures
 ================
 
 Drops are in percent of 0.7 V, worst point of the rail, at the peak power of
-the workload window at TT.
+the workload window at TT. The top's drops and the sums are estimates, because
+they rest on the 2.0 mW counted for each SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -227,27 +229,32 @@ the workload window at TT.
 Both levels meet their shares, and the sums stay under 3% on both rails. The
 top's worst points are still tile supply nodes, u_tile_5 for VDD at
 (395.23, 304.47) um and u_tile_6 for VSS at (541.30, 226.14) um. The largest
-branch current is 7.1 mA, on an M9 strap next to a VDD bump.
+branch current is 7.1 mA, on an M9 strap next to a VDD bump (``make ir-maps``
+on both runs).
 
 The earlier grid (M7 over the tiles at 5 um, M8 and M9 at 10 um) dropped 2.47%
 of VDD at the tiles' supply nodes in the whole run on 312907e. A study on that
 layout, in which the grid was rebuilt in variants and solved with the same
 per-instance power and feed points, showed that most of that drop lay in the
-spreading from the bumps over M8 and M9 (``runs/second_pass.rst``).
+spreading from the bumps over M8 and M9 (run record *Top grid and review
+cases*).
 
 The tile's worst points lie in the top rows along the north edge, where the
 instruction word's input and hold buffers are packed (VDD at (30.00, 67.77) um,
-VSS at (29.67, 67.50) um).
+VSS at (29.67, 67.50) um). These points were read from the tile's whole
+sign-off on fb10eab, whose figures the run on af7fc8d repeats.
 
 Maps of the top
 ---------------
 
 Each tile is drawn as one grey box, because the top's solve sees a tile as one
-load at its supply pins, and the tile's own maps below show what lies inside.
+load at its supply pins. The maps of the tile below show what lies inside. The
+maps of the top are estimates, like the top's drops above.
 
 .. figure:: images/cluster_VDD_peak.png
 
-   Top, VDD at peak (``build/signoff_cluster``), 0 to 20 mV. North is up.
+   Top, VDD at peak (cluster whole sign-off on 1bd9851,
+   ``build/signoff_cluster``), 0 to 20 mV. North is up.
 
 .. figure:: images/cluster_VDD_125.png
 
@@ -255,7 +262,8 @@ load at its supply pins, and the tile's own maps below show what lies inside.
 
 .. figure:: images/cluster_VSS_peak.png
 
-   Top, VSS at peak (``build/signoff_cluster``), 0 to 20 mV.
+   Top, VSS at peak (cluster whole sign-off on 1bd9851,
+   ``build/signoff_cluster``), 0 to 20 mV.
 
 .. figure:: images/cluster_VSS_125.png
 
@@ -270,7 +278,8 @@ Maps of the tile
 
 .. figure:: images/tile_VDD_peak.png
 
-   Tile, VDD at peak (``build/signoff_tile``), 0 to 2 mV. North is up.
+   Tile, VDD at peak (tile whole sign-off on fb10eab, ``build/signoff_tile``),
+   0 to 2 mV. North is up.
 
 .. figure:: images/tile_VDD_125.png
 
@@ -278,11 +287,13 @@ Maps of the tile
 
 .. figure:: images/tile_VSS_peak.png
 
-   Tile, VSS at peak (``build/signoff_tile``), 0 to 2 mV.
+   Tile, VSS at peak (tile whole sign-off on fb10eab, ``build/signoff_tile``),
+   0 to 2 mV.
 
 .. figure:: images/tile_VSS_125.png
 
    Tile, VSS at 1.25 x peak, the peak map scaled by 1.25, 0 to 2 mV.
 
-The drop is spread thinly over the rails between the M5 straps, with its highest
-values along the north edge. The worst cell sees 1.7 mV at 1.25 times peak.
+The drop is spread thinly over the rails between the M5 straps, with its
+highest values along the north edge. The worst cell sees 1.7 mV at 1.25 times
+peak.

@@ -12,9 +12,8 @@ below them, and the spine with the sequencers, crossbar, link, ring node and
 BIST runs down the centre.
 
 The ports and protocols are specified in *Cluster interface* and the
-registers in *Ring registers*. Every figure below names the run and the commit
-that gave it. The cluster is not signed off yet, and the last section lists
-what rests on an estimate or has not been judged.
+registers in *Ring registers*. The cluster is not signed off yet (see What is
+not signed off).
 
 
 Hand-off set
@@ -68,13 +67,13 @@ neither level's flow has changed since.
      - as for the cluster
 
 Both SDC files source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which refers every port budget to the register whose
+``at_mean_arrival``, which refers each port budget to the register whose
 clock arrives nearest the mean. Outside that installation, give the budgets
 the reference pin or latency of your own timing setup. The functional SDC holds
 ``test_mode``, ``scan_en`` and ``scan_clk`` at 0.
 
-The SRAM ``fakeram_256x128`` has only a typical view in the kit, and every
-corner uses it, with its own delays derated by 10% (0.90 early, 1.10 late) in
+The SRAM ``fakeram_256x128`` has only a typical view in the kit, and all
+corners use it, with its delays derated by 10% (0.90 early, 1.10 late) in
 both SDC files. These figures rest on it and are therefore estimates:
 
 - every arc of the cluster's SS and FF models and every slack of the cluster
@@ -111,11 +110,11 @@ Outline and pins
      - 133.92 x 66.96 um
      - floorplan stage, unchanged since af7fc8d
 
-The pins are placed by the floorplan stage. Every signal pin is a 0.024 x
-0.084 um shape at the die edge, on M5 on the north and south edges and on M4
-on the west edge. The east edge has no pin. The positions below are read from
-the ECO layout of 4101344, and the LEF gives each pin exactly. Coordinates
-are in um from the die's lower left corner.
+The pins are placed by the floorplan stage. Every signal pin is a
+0.024 x 0.084 um shape at the die edge, on M5 on the north and south edges and
+on M4 on the west edge. The east edge has no pin. The positions below are read
+from the ECO layout of 4101344, and the LEF gives the exact shape of each pin.
+Coordinates are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -221,19 +220,19 @@ bump in column c (0 to 11) and row r (0 to 10) is at (32.152 + 50c,
 bumps of each rail.
 
 Each bump has a 20 um pad over the vertical M9 straps. The M9 straps of the two
-rails alternate 2.5 um apart, so four straps of each rail lie under every pad,
-wherever it falls. Sign-off feeds each bump on the four straps of its own rail
+rails alternate 2.5 um apart, and four straps of each rail lie under each pad,
+wherever it falls. Sign-off feeds each bump on the four straps of its rail
 at five points 4 um apart (at the bump's y and 4 and 8 um above and below),
 1,320 feed points a rail, listed in ``signoff/epc_cluster.bumps.toml``.
 
-The drop measured below holds only for these feed points, so your bump map must
-put a bump of the named rail at every one of the 132 positions. If one chip
-checkerboard spans several copies, the bump 32.152 um east and 15.140 um north
-of each copy's origin must be a VDD bump of your map. Between two copies, a
-step whose numbers of bump pitches in x and in y add up to an odd number swaps
-every rail of the second copy. Its grid would accept that, because both rails
-lie under every pad, but that assignment has not been measured and needs an IR
-run of its own. Note that the outline is no whole number of bump pitches in
+The drop measured below holds only for these feed points. Your bump map must
+therefore put a bump of the named rail at each of the 132 positions. If one
+chip checkerboard spans several copies, the bump 32.152 um east and 15.140 um
+north of each copy's origin must be a VDD bump of your map. Between two copies,
+a step whose numbers of bump pitches in x and in y add up to an odd number
+swaps every rail of the second copy. Its grid would accept that, because both
+rails lie under each pad, but that assignment has not been measured and needs a
+separate IR run. Note that the outline is no whole number of bump pitches in
 either direction, so copies that share one checkerboard cannot abut.
 
 Straps
@@ -273,9 +272,9 @@ Current and drop
 The peak load is the testbench's sustained workload (run ``workload``, every
 guard true, random truth tables), which the cluster's whole sign-off on
 1bd9851 measured at 447.7 mW, in mode ``func`` at TT between 17,743 and
-20,038 ns of the run. That figure counts every tile at the 25.52 mW of the
-tile's whole sign-off on af7fc8d and 2.0 mW for each of the 96 SRAMs. The
-supply is 0.7 V.
+20,038 ns of the run. That figure counts each tile at the 25.52 mW of the
+tile's whole sign-off on af7fc8d and 2.0 mW for each of the 96 SRAMs, and it
+is therefore an estimate. The supply is 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -355,16 +354,16 @@ Clocks
      - 10.000 ns
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other, and the cluster
-has its own crossing between them. ``test_mode`` selects the muxes. At 0 they
-pass ``clk`` and ``ring_clk``, and at 1 both pass ``scan_clk``, so every flop
-of the cluster and its tiles is clocked by ``scan_clk``. Hold ``scan_clk`` low
+contains the crossing between them. ``test_mode`` selects the muxes. At 0 they
+pass ``clk`` and ``ring_clk``, and at 1 both pass ``scan_clk``, which then
+clocks all flops of the cluster and its tiles. Hold ``scan_clk`` low
 in mode ``func``, which the functional SDC assumes. Switch ``test_mode`` only
 while the three clocks are low, because each mux is a plain AND-OR cell
 (``u_mux`` with the select inverter ``u_select_inv``) and passes a short pulse
 when its select changes under a high clock.
 
 One tree starts at each mux. The chip's tree must balance the ``clk`` pins of
-all copies against its own registers, taking each copy's insertion delay
+all copies against the chip's registers, taking each copy's insertion delay
 below. The timing models carry the trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk`` and ``ring_clk`` (``clk`` at SS 568.3 to
 639.6 ps, at FF 336.7 to 380.0 ps, rising edge, views of the ECO layout of
@@ -412,20 +411,20 @@ below. The timing models carry the trees as ``min_clock_tree_path`` and
      - none
 
 All figures come from ``make flat-timing`` on the ECO layout of 4101344, with
-every tile copy timed flat. Skew is the latest less the earliest late arrival
+all tile copies timed flat. Skew is the latest less the earliest late arrival
 at the registers of the top and all tiles, and insertion delay their mean
 arrival. The SRAMs' clock pins are left out of both.
 
 Cluster link timing
 -------------------
 
-Every port budget counts from the mean clock arrival at the cluster's
+Each port budget counts from the mean clock arrival at the cluster's
 registers. The link's inputs must arrive within 0.405 ns after it, and its
 outputs leave 0.405 ns before the next edge for the outside, at a driver of
 ``BUFx2_ASAP7_75t_L`` and a load of 10 fF. The control inputs ``ctl_start`` and
 ``ctl_stop`` have 0.450 ns, the ring ports 1.600 ns against ``ring_clk``, and
-every other port 0.450 ns in mode ``func`` and 4.000 ns against ``scan_clk``
-in mode ``shift``.
+the other ports 0.450 ns in mode ``func``. In mode ``shift`` each port has
+4.000 ns against ``scan_clk``.
 
 The 0.405 ns budget assumes that the neighbor at the other end of the link is
 another copy of the cluster, adjacent to it and clocked by the same
@@ -433,7 +432,7 @@ another copy of the cluster, adjacent to it and clocked by the same
 this copy's, so any skew between the ``clk`` pins of the two copies comes out
 of the link's wire. The link has no synchronizer. No path runs from a link
 input to a link output inside the cluster (its models have no combinational
-arc), and ``link_in_ready`` comes from a register and never depends on
+arc), and ``link_in_ready`` comes from a register and does not depend on
 ``link_in_valid`` in the same cycle.
 
 Time the link between two copies with the timing models rather than the
@@ -446,9 +445,9 @@ and your clock uncertainty. At FF the earliest output switches 0.440 ns after
 the edge, 0.150 ns later than the largest hold requirement of a link input
 (0.290 ns).
 
-Of the neighbor's protocol, *Cluster interface* asks only that it sends
-exactly the words that this copy's schedule consumes, in the same order, and
-counts a word only when it is transferred.
+Of the neighbor's protocol, *Cluster interface* asks only that it sends as
+many words as this copy's schedule consumes, in the same order, and counts a
+word only when it is transferred.
 
 
 Resets
@@ -472,13 +471,13 @@ Resets
      - second or third rising edge after the port goes high
      - 1.600 ns against ``ring_clk``
 
-Each reset asserts at once when its port goes low and releases through its
-own synchronizer (``u_core_reset_sync``, ``u_link_reset_sync``,
-``u_ring_reset_sync``), which the floorplan fixes beside the reset pins. Every
-other register resets synchronously, so keep the clocks running while a reset
-is held. Hold each reset for at least four rising edges of its own clock. The
-testbench holds both for 20 core cycles at power-on and releases them
-together, and the four-state reset check holds them for 8 ring cycles.
+Each reset asserts at once when its port goes low and releases through a
+synchronizer (``u_core_reset_sync``, ``u_link_reset_sync``,
+``u_ring_reset_sync``), which the floorplan fixes beside the reset pins. The
+other registers reset synchronously, so you must keep the clocks running while
+a reset is held. Hold each reset for at least four rising edges of its own
+clock. The testbench holds both for 20 core cycles at power-on and releases
+them together, and the four-state reset check holds them for 8 ring cycles.
 
 Bring a cluster up as follows:
 
@@ -499,7 +498,7 @@ Resets. In short, a core reset alone stops emulation at once, clears the core's
 control registers, flags and counters and keeps the program, while the ring
 node answers this cluster's requests with an error. A ring reset alone empties
 the ring node and leaves emulation, the link and the core registers running.
-Drive ``ring_rst_n`` to every cluster of a ring together, because each node
+Drive ``ring_rst_n`` to all clusters of a ring together, because each node
 drops the flits that it holds, and a reset of some nodes alone leaves cut
 packets in the others. In mode ``shift`` both synchronized resets are held
 inactive.
@@ -511,14 +510,14 @@ Program loading and run control
 The chip controller reaches each cluster's registers over the register ring
 (packet format in *Cluster interface*, section Register ring) and loads the
 program over the cluster link while the cluster is stopped. The neighbor's
-link output is low while it is stopped and never carries load commands, so the
-chip must provide the source of the command words at ``link_in``.
+link output is low while it is stopped and does not carry load commands. The
+chip must therefore provide the source of the command words at ``link_in``.
 
 #. Read ``STATUS`` (0x03). ``running`` (bit 0) and ``bist_busy`` (bit 2) must
    be 0.
 #. Write ``CONTROL`` (0x02) with 0x0001 to set ``load_enable``.
-#. Send the commands on ``link_in``: INSTR for every row of every SRAM, BLOCK
-   for every block table entry and SCHED for every schedule row. Tile 15
+#. Send the commands on ``link_in``: INSTR for each row of each SRAM, BLOCK
+   for each block table entry and SCHED for each schedule row. Tile 15
    writes a row or entry into all tiles at once.
 #. Read ``FLAGS`` (0x04). ``load_error`` (bit 1) must be 0, and ``STATUS``
    must show ``command_incomplete`` (bit 1) at 0.
@@ -529,7 +528,7 @@ chip must provide the source of the command words at ``link_in``.
    BIST.
 
 A start is refused, with ``start_refused`` set, while loading, while the BIST
-runs and while the cluster drains. The command format and the outcome of every
+runs and while the cluster drains. The command format and the outcome of each
 request that meets another are given in *Cluster interface* (Cluster link and
 Where requests meet), and the counters and their snapshot rules in *Ring
 registers*.
@@ -541,15 +540,16 @@ Test
 Scan chains
 -----------
 
-Every flop except the reset synchronizers' is a mux-scan flop, and every clock
-gate takes ``scan_en`` as its test enable. The cluster has 64 chains. Chain i
-runs from ``scan_in[i]`` through a segment of the top's own flops, enters tile
-i / 8 (``u_tile_0`` to ``u_tile_7``) at its ``scan_in[i mod 8]``, passes that
-tile chain and leaves the tile's ``scan_out[i mod 8]`` for ``scan_out[i]``.
-The chains are stitched by location after the first global placement, so a
-later layout can order and divide them differently. The lengths below are
-those of the ECO layout of 4101344, walked from its netlists with the chain
-walker of ``make scan-sim-cluster``. Read them again from every new layout.
+All flops except those of the reset synchronizers are mux-scan flops, and each
+clock gate takes ``scan_en`` as its test enable. The cluster has 64 chains.
+Chain i runs from ``scan_in[i]`` through a segment of the top's flops, enters
+tile i / 8 (``u_tile_0`` to ``u_tile_7``) at its ``scan_in[i mod 8]``, passes
+that tile chain and leaves the tile's ``scan_out[i mod 8]`` for
+``scan_out[i]``. The chains are stitched by location after the first global
+placement, so a later layout can order and divide them differently. The lengths
+below are those of the ECO layout of 4101344, walked from its netlists with the
+chain walker of ``make scan-sim-cluster``. Read them again from each new
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -571,9 +571,9 @@ walker of ``make scan-sim-cluster``. Read them again from every new layout.
      - 1,062 flops
      - as shifted in
 
-The pattern repeats for every tile. The chains hold 67,928 flops, 16,664 of
-the top and 6,408 of each tile. Each flop passes its inverted output to the
-next, so a chain of odd length inverts its data. The scan shift simulation
+The pattern repeats for each tile. The chains hold 67,928 flops, 16,664 of
+the top and 6,408 of each tile. Because each flop passes its inverted output
+to the next, a chain of odd length inverts its data. The scan shift simulation
 passed through all 64 chains of the final netlist of the 1bd9851 layout, whose
 chains are the same. The records show no run of it on the ECO netlist.
 
@@ -586,13 +586,13 @@ Scan protocol
 #. Set ``scan_en`` to 1.
 #. Shift with ``scan_clk`` at 100 MHz (10 ns). Change ``scan_in`` after the
    falling edge and sample ``scan_out`` before the next rising edge, as the
-   scan shift simulation does. In mode ``shift`` every port has 4.000 ns
+   scan shift simulation does. In mode ``shift`` each port has 4.000 ns
    against ``scan_clk``. Filling the longest chain takes 1,062 shifts, 10.62 us.
 #. Set ``scan_en`` and then ``test_mode`` to 0 with the clocks low, and reset
    both domains before functional use.
 
 Only the shift is constrained and simulated. The capture (``test_mode`` 1,
-``scan_en`` 0) has no constraint set of its own and was neither timed nor
+``scan_en`` 0) has no separate constraint set and was neither timed nor
 simulated, and no test patterns were generated.
 
 SRAM BIST
@@ -612,8 +612,8 @@ the ring:
    where bit b of address 0x10 + j is macro 16j + b. Macro i is SRAM
    m = i mod 12 of tile t = i / 12, the instance ``u_sram[m]`` of bank
    ``u_bank_t``, which holds lanes 2m and 2m + 1.
-#. Load the program again, because the test overwrites every instruction
-   store.
+#. Load the program again, because the test overwrites all instruction
+   stores.
 
 A run took about 5,500 core cycles from the start request to ``bist_done``
 (testbench run ``bist`` on the RTL, in the cluster's whole sign-off on
@@ -635,7 +635,7 @@ What is not signed off
      - SIGNOFF PASS.
      - tile whole sign-off on af7fc8d
    * - Cluster on the 1bd9851 layout
-     - Every check of the layout passed but slew at SS (23 pins up to
+     - All checks of the layout passed but slew at SS (23 pins up to
        0.384 ns against 0.32 ns, on nets that both modes hold constant) and
        hold at FF (one end at -2.0 ps). IR passed at 1.27% and 1.36%.
      - cluster whole sign-off on 1bd9851

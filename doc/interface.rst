@@ -22,7 +22,7 @@ The budget of an input is the time after the mean clock arrival at the
 registers by which the outside delivers it, and the budget of an output is the
 time that the outside needs before the next edge. Every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output sees 10 fF. The budgets below hold in
-mode ``func``. In mode ``shift`` every port has 4.000 ns against ``scan_clk``.
+mode ``func``. In mode ``shift`` each port has 4.000 ns against ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +186,9 @@ mode ``func``. In mode ``shift`` every port has 4.000 ns against ``scan_clk``.
      - 0.450 ns
      - scan chain outputs
 
-``ctl_start`` and ``ctl_stop`` are sampled in every cycle, and each cycle in
-which one is high is a request of its own. The chip controller gives one-cycle
-pulses.
+``ctl_start`` and ``ctl_stop`` are sampled in each cycle, and each cycle in
+which one is high counts as a separate request. The chip controller gives
+one-cycle pulses.
 
 
 Tile ports
@@ -196,7 +196,7 @@ Tile ports
 
 The tile ``epc_tile`` has no other ports. It has no ``test_mode``, because its
 clock gates take ``scan_en`` as their test enable. Step s executes in cycle
-k_s, as defined in the specification (Lane and tile). In mode ``shift`` every
+k_s, as defined in the specification (Lane and tile). In mode ``shift`` each
 tile port has 5.0 ns on each side.
 
 .. list-table::
@@ -321,14 +321,14 @@ until it has drained after its last emulated clock (``STATUS.running``).
 Run mode
 --------
 
-While the cluster runs, the link is the crossbar's ninth port. Every slot whose
+While the cluster runs, the link is the crossbar's ninth port. A slot whose
 schedule row selects a source for the link output (codes 0 to 8) sends one
-word, and every slot in which a destination selects the link input (code 8)
-consumes one word, however many destinations select it. The link carries no
-slot number, so the neighbor's schedule must send exactly the words that this
-cluster's schedule consumes, in the same order.
+word, and a slot in which a destination selects the link input (code 8)
+consumes one word, however many destinations select it. Because the link
+carries no slot number, the neighbor's schedule must send as many words as
+this cluster's schedule consumes, in the same order.
 
-A word is sent for every scheduled slot, with ``link_out_flag`` set when the
+A word is sent for each scheduled slot, with ``link_out_flag`` set when the
 sending step executed and clear when it was skipped. An unflagged word is
 still sent and still counts, and its data bits carry no meaning. In the same
 way, the neighbor sends a word with ``link_in_valid`` for every slot it
@@ -337,7 +337,7 @@ schedules, and a receive writes net bits only for a flagged word.
 The input side is a FIFO of two entries of flag and data.
 
 - ``link_in_ready`` is high while the cluster runs and the FIFO has room. It
-  comes from a register and never depends on ``link_in_valid`` in the same
+  comes from a register and does not depend on ``link_in_valid`` in the same
   cycle.
 - At the end of the crossbar's load cycle for slot s, the second execution
   cycle after step s executes (see the specification, Exchange pipeline), the
@@ -369,7 +369,7 @@ Load mode
 While the cluster is stopped and ``load_enable`` is set, ``link_in`` carries
 write commands for the instruction stores, the block tables and the schedule.
 ``link_in_flag`` is ignored. A command is a header word, its payload words and
-a check word, which is the XOR of the header and every payload word.
+a check word, which is the XOR of the header and all payload words.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -465,7 +465,7 @@ Register ring
 =============
 
 The ring carries 16-bit flits. A packet is two flits, a header and a data
-flit, and packets are never interleaved on a link.
+flit, and packets are not interleaved on a link.
 
 .. list-table:: Header flit
    :header-rows: 1
@@ -492,8 +492,8 @@ flit of a response carries the read value, or 0 for a write or an error.
 
 A node takes a request whose hop count is 0, and forwards any other request
 with its hop count less one. A request sent with hop count h is therefore taken
-by the (h + 1)-th node it reaches. Responses pass every node unchanged. For
-every request it takes, the node sends exactly one response. The response is
+by the (h + 1)-th node it reaches. Responses pass all nodes unchanged. For
+each request it takes, the node sends exactly one response. The response is
 an error for an unmapped address, for a core in reset, and for a request cut
 by a core reset (see Resets).
 
@@ -505,8 +505,8 @@ at packet boundaries.
 
 Requests cross to the core domain through a four-phase handshake, described
 in the specification (Clocks, modes and resets). An acknowledge left over from
-an abandoned request is never taken for the next one, and a request is never
-executed twice.
+an abandoned request is not taken for the next one, and no request is executed
+twice.
 
 
 Where requests meet
@@ -597,9 +597,9 @@ Resets
 Each reset asserts at once and releases through its own synchronizer (see the
 specification, Clocks, modes and resets). A reset ends when its synchronized
 copy releases. No port accepts a transfer while the logic behind it is in
-reset: ``link_in_ready``, ``link_out_valid``, ``ring_in_ready`` and
-``ring_out_valid`` are gated by the synchronized reset itself, so none is high
-at any clock edge while it is asserted.
+reset. The signals ``link_in_ready``, ``link_out_valid``, ``ring_in_ready``
+and ``ring_out_valid`` are gated by the synchronized reset itself, and none
+of them is high at a clock edge while it is asserted.
 
 Core reset alone
 ----------------
@@ -627,15 +627,15 @@ domain.
      -
 
 While the core is in reset, ``link_in_ready`` and ``link_out_valid`` are low,
-``ctl_start`` and ``ctl_stop`` are ignored, and the ring node answers every
+``ctl_start`` and ``ctl_stop`` are ignored, and the ring node answers each
 new request for this cluster with an error, without a handshake.
 
 A request that the ring side of the bridge has already raised can meet the
 reset in the core domain. The request reaches the core domain when it leaves
 the core side's two-flop synchronizer, and it is outstanding there until the
 core raises its acknowledge. Such a request gets exactly one response and is
-never executed twice. An ok response means that it was executed exactly once,
-and an error response means that it has left no register changed.
+executed at most once. An ok response means that it was executed once, and an
+error response means that it has left no register changed.
 
 .. list-table::
    :header-rows: 1
@@ -678,14 +678,14 @@ Ring reset alone
 
 ``ring_rst_n`` low while the core runs resets the ring node and the ring side
 of the bridge. ``ring_in_ready`` and ``ring_out_valid`` are low. The node drops
-every flit it holds, including the rest of a packet that it was taking or
+all flits that it holds, including the rest of a packet that it was taking or
 sending. A request already handed to the core completes there, and its
 response is dropped. Emulation, the link and the core registers go on
 unaffected.
 
 In the first ring cycle after the reset ends, ``ring_in_ready`` is high and
 the node takes the next flit as a header. On the chip, ``ring_rst_n`` reaches
-every cluster together, so the whole ring is emptied. A testbench that stands
+all clusters together, and the whole ring is emptied. A testbench that stands
 for the neighbors restarts at a packet boundary after the reset and discards
 a packet that the reset cut short. A request taken right after the reset is
 answered correctly, at the latest once the core has finished the handshake of
@@ -694,7 +694,7 @@ a request abandoned by the reset.
 Both resets and scan
 --------------------
 
-With both resets asserted, every register with a reset takes its reset value,
+With both resets asserted, each register with a reset takes its reset value,
 and the contents listed as kept above stay as they were (unknown after power
 up). In mode ``shift`` both synchronized resets are held inactive, and no
 register is reset.

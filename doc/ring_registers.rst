@@ -182,7 +182,7 @@ previous BIST.
      - ``load_enable_refused``
      - a write that sets ``load_enable`` is refused
 
-Every flag is sticky until a write with a 1 in its bit clears it.
+A flag stays set until a write with a 1 in its bit clears it.
 
 
 Counters
@@ -220,7 +220,7 @@ Refusal rules
 =============
 
 The rules keep emulation, program loading and the BIST apart, because each
-drives the banks' SRAM ports in its own way. A refused request leaves every
+drives the banks' SRAM ports in a different way. A refused request leaves every
 register as it was and sets its flag.
 
 .. list-table::
@@ -253,10 +253,10 @@ Testbench runs
 ==============
 
 The table gives, for each register, the testbench runs (``+test=NAME``) whose
-code reads or writes it, directly or through the bench's shared tasks. Every
-run writes ``CONTROL``, most of them to set and clear ``load_enable`` around a
-program load. Every run that executes a program reads ``STATUS`` to see the
-cluster stopped at the end, and every run but ``bist_stuck`` checks
+code reads or writes it, directly or through the bench's common tasks. All
+runs write ``CONTROL``, most of them to set and clear ``load_enable`` around a
+program load. Each run that executes a program reads ``STATUS`` to see the
+cluster stopped at the end, and all runs but ``bist_stuck`` check
 ``FLAGS``, ``DISCARD``, ``GUARD_MISS``, ``CYCLES`` and ``EMUL_CLOCKS`` against
 the reference model after its last run (``check_registers``). The writes to
 read-only registers check that they are ignored (``ring``) or serve as
@@ -329,9 +329,9 @@ harmless requests cut by a ring reset (``reset_ring``).
      - ``ring``
      - ``ring``
 
-Every register is read by at least one run, and ``ring`` and ``reset_core``
-read each one against its reset value. Every field is read with a value that
-the run checks, and every bit of ``STATUS`` and ``FLAGS`` is read as 1 in at
+Each register is read by at least one run, and ``ring`` and ``reset_core``
+read each one against its reset value. All fields are read with a value that
+the run checks, and each bit of ``STATUS`` and ``FLAGS`` is read as 1 in at
 least one run. No run checks the following:
 
 - No run writes 0x09, 0x0A, 0x0C or 0x11 to 0x14, so the rule that a write to

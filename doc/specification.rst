@@ -4,10 +4,10 @@ isotherm-epc specification
 
 The isotherm-epc cluster is a conditional-execution Boolean processor for
 hardware emulation. The emulated design is compiled into a program of 256
-steps. In every step each evaluation lane reads four one-bit operands, looks
-up one bit of a 16-bit truth table and writes the result back, where the next
+steps. In each step an evaluation lane reads four one-bit operands, looks up
+one bit of a 16-bit truth table and writes the result back, where the next
 step can use it. The cluster contains eight copies of one hardened tile of
-``LANES`` lanes (24 as planned), so it does 8 x 24 = 192 evaluations per cycle,
+``LANES`` lanes (24 as planned). It does 8 x 24 = 192 evaluations per cycle,
 and one emulated clock takes 256 cycles, one per instruction store address.
 The chip carries 64 clusters.
 
@@ -27,9 +27,9 @@ The top level contains everything else:
 The compiler gives every block of instructions a guard bit, found by
 enable-cone analysis. When a block's guard is false, its sequencer does not
 read the instruction store for the block's steps and gates the lanes' clocks
-instead. The state stores of a skipped block hold, and power is saved. The
-step numbers do not move, so every exchange slot stays at its fixed step
-whether or not a block runs.
+instead. The state stores of a skipped block hold, and power is saved.
+Because the step numbers do not move, each exchange slot stays at its fixed
+step whether or not a block runs.
 
 You will find the ports and the protocols at them in *Cluster interface* and
 the registers in *Ring registers*. Figures in this document are plan estimates
@@ -90,7 +90,7 @@ A lane contains:
   fields.
 
 A lane reads only its own stores. Values move between lanes, in one tile or in
-two, only through the exchange, and a tile can receive its own word.
+two, only through the exchange, and a tile can receive the word that it sent.
 
 Instruction format
 ------------------
@@ -147,13 +147,13 @@ Instruction format
      - 63
      - the result is this tile's guard for the step
 
-A receive writes only when the received word carries a set executed flag, so a
-copy of a net held in a skipped block holds too. Where a result and a received
-bit meet on one net address, and where two lanes meet on one exchange bit or
-two guard lanes meet in one step, the outcome is given in *Cluster interface*
-(Where requests meet).
+A receive writes only when the received word carries a set executed flag. A
+copy of a net held in a skipped block therefore holds too. Where a result and a
+received bit meet on one net address, and where two lanes meet on one exchange
+bit or two guard lanes meet in one step, the outcome is given in *Cluster
+interface* (Where requests meet).
 
-The stores have no reset, and the program initializes every bit it depends on
+The stores have no reset, and the program initializes each bit it depends on
 with results that do not depend on their operands (a table of all zeros or all
 ones). Note that in four-state simulation of the RTL an unknown operand makes
 even such a result unknown. The testbench therefore runs programs in two-state
@@ -271,9 +271,9 @@ number.
 Block table
 -----------
 
-Each sequencer has a block table of 16 entries, loaded over the link. The
-loaded fields have no reset, so a program writes every entry, with ``valid``
-clear in the unused ones.
+Each sequencer has a block table of 16 entries, loaded over the link.
+Because the loaded fields have no reset, a program writes all 16 entries and
+leaves ``valid`` clear in the unused ones.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ The sequencer applies these rules to every valid entry:
 
 #. At every accepted start, ``guard`` and ``decision`` are set to 1.
 #. In the fetch stage of step s, an entry whose ``first`` is s samples
-   ``decision`` from ``guard``. The decision then holds for every step of the
+   ``decision`` from ``guard``. The decision then holds for all steps of the
    block up to ``last``, whatever guard arrives meanwhile.
 #. Step s is skipped when an entry with ``first`` <= s <= ``last`` has
    ``decision`` 0. At the first step the value just sampled counts. A skipped
@@ -325,7 +325,7 @@ instance short at step 107. Rule 2 prevents this.
 
 Running a block whose guard is false is always safe, because the guard comes
 from enable-cone analysis and the block then only writes back values that
-hold. Skipping only saves power. For that reason every guard that has not
+hold. Skipping only saves power. For that reason a guard that has not
 been computed is true. At a start no guard has been computed, and a guard step
 inside a skipped block is never executed (rule 5).
 
@@ -335,8 +335,8 @@ Guard loop
 
 The guard leaves the tile through the east edge and the next block's
 instructions enter it on the north edge, so the loop crosses the tile boundary
-twice and includes the SRAM read. The lane's evaluation path fills its cycle,
-so the merge of all lanes' guard flags takes a cycle of its own. With the
+twice and includes the SRAM read. Because the lane's evaluation path fills its
+cycle, the merge of the lanes' guard flags takes a separate cycle. With the
 guard step g executing in cycle k:
 
 .. list-table::
@@ -370,10 +370,10 @@ guard step g executing in cycle k:
        k + 7.
 
 Six steps would suffice without the strip registers. The seventh pays for the
-address stage that carries the address over the strip to the bank, so the
-loop meets the statement of work's limit of 7 cycles exactly. The guard
-distance is therefore 7: a block's first step lies at least 7 steps after its
-guard step in execution order (a compiler rule). A guard step closer than 7
+address stage that carries the address over the strip to the bank, and the
+loop then takes 7 cycles, the statement of work's limit. The guard distance
+is therefore 7. A block's first step lies at least 7 steps after its guard
+step in execution order (compiler rule 1), and a guard step closer than 7
 steps to its block affects only the block's next instance.
 
 
@@ -418,12 +418,13 @@ word of step s then moves as follows.
      - Step s + 5 can read the received bit.
 
 The latency from send to receive is therefore s + 4, counted in execution
-cycles, and a received bit is an operand from step s + 5 on. Across the end of
-an emulated clock the count continues, so the word of step 254 is received at
-step 2 of the next emulated clock. The lanes' output flops hold when a step is
-skipped, so the data bits of an unflagged word repeat the tile's last executed
-step and carry no meaning. A core reset clears every flag in the pipeline, so
-steps 0 to 3 of the first emulated clock after it receive nothing.
+cycles, and a received bit is an operand from step s + 5 on. The count
+continues across the end of an emulated clock, and the word of step 254 is
+received at step 2 of the next emulated clock. Because the lanes' output flops
+hold when a step is skipped, the data bits of an unflagged word repeat the
+tile's last executed step and carry no meaning. A core reset clears all flags
+in the pipeline, and steps 0 to 3 of the first emulated clock after it receive
+nothing.
 
 After a core reset the crossbar's first load cycle is for slot 254, and the
 first start after the reset, power-on included, loads rows 254 and 255 as
@@ -463,15 +464,15 @@ A program writes all 256 rows.
    * - 8
      - link input
    * - 9 to 15
-     - none: a tile receives a zero word with flag 0, and the link output
-       gets no word
+     - none (a tile receives a zero word with flag 0, and the link output
+       gets no word)
 
 At the end of execution cycle E + 2 of step s, the crossbar's load cycle for
-slot s, every destination register loads the word and flag of its source from
-row s. One source can feed any number of
-destinations, a tile can receive its own word, and the link input can go
-straight to the link output. Each crossbar register holds 33 bits and sits in
-the spine at mid-height, where the eight tiles' buses meet.
+slot s, each destination register loads the word and flag of its source from
+row s. One source can feed any number of destinations, a tile can receive the
+word that it sent, and the link input can go straight to the link output. Each
+crossbar register holds 33 bits and sits in the spine at mid-height, where the
+eight tiles' buses meet.
 
 
 Run control
@@ -498,12 +499,12 @@ step is active or skipped, and the top's ``exec_run`` is the same bit aligned
 with execution. The registers count execution cycles (``CYCLES``) and
 completed emulated clocks (``EMUL_CLOCKS``, counted in the execution cycle of
 step 255). A start is refused while the program is being loaded or the BIST
-runs. The outcome of every start and stop request is listed in *Cluster
+runs. The outcome of each start and stop request is listed in *Cluster
 interface* (Where requests meet).
 
-The bank's SRAM port is driven by exactly one of the sequencer (running), the
-loader (stopped, with load enabled) and the BIST (busy). The acceptance rules
-in *Ring registers* keep the three apart.
+The bank's SRAM port is driven by one of the sequencer (running), the loader
+(stopped, with load enabled) and the BIST (busy) at a time. The acceptance
+rules in *Ring registers* keep the three apart.
 
 
 SRAM test
@@ -516,8 +517,8 @@ i mod 2), where 1 is the inverse of the background. The write data passes
 through each bank's write data register.
 
 Each macro's read word is checked in the bank strip by AND and NOR reductions,
-about 50 cells a macro: the read passes when every bit expected 1 is 1 and
-every bit expected 0 is 0. A failing read sets the macro's sticky fail bit,
+about 50 cells a macro. A read passes when all bits expected 1 are 1 and all
+bits expected 0 are 0. A failing read sets the macro's sticky fail bit,
 which is cleared when the BIST starts. The test overwrites the instruction
 stores, so the program must be loaded again afterwards. The testbench runs the
 BIST on the final netlist (run ``bist``) and once with a stuck bit in one SRAM
@@ -566,13 +567,13 @@ four-phase handshake until the other side has sampled them. A copy of the
 core's reset also crosses to the ring domain through a ``sync_2ff``.
 
 The ring side can miss a core reset that is shorter than a ring cycle, so
-neither side relies on seeing the other's reset. After its own reset, the core
-side answers a request that it still sees high with an error, without
+neither side relies on seeing the other's reset. After a reset of its domain,
+the core side answers a request that it still sees high with an error, without
 executing it, and executes nothing more until it has seen the request low. The
 ring side abandons an outstanding request with an error only after the core
-reset has lasted seven ring cycles. After an abandoned request or a ring
-reset, it waits seven ring cycles before it raises the next request, so that
-a late acknowledge cannot be taken for the next request's answer.
+reset has lasted seven ring cycles. After an abandoned request or a ring reset,
+it waits seven ring cycles before it raises the next request, so that a late
+acknowledge cannot be taken for the next request's answer.
 
 Each reset enters through a ``reset_sync``. It asserts at once when its port
 goes low and releases at the second or third rising edge of its own clock
@@ -592,10 +593,10 @@ the top's own flops, enters tile i / 8 at its ``scan_in[i mod 8]``, and leaves
 that tile's ``scan_out[i mod 8]`` for the cluster's ``scan_out[i]``. The RTL
 ties the scan outputs to 0, and the chains are stitched in layout.
 
-A tile has 24 x 264 lane flops plus about 70 of its own, about 6,400 in eight
-chains of 800. The top has about 15,000 flops, of which the schedule holds
-9,216 and the block tables and write data registers about 4,100, so each of
-its 64 segments holds about 240. A chain is then about 1,040 flops long and
+A tile has 24 x 264 lane flops plus about 70 tile registers, about 6,400 in
+eight chains of 800. The top has about 15,000 flops, of which the schedule
+holds 9,216 and the block tables and write data registers about 4,100, so each
+of its 64 segments holds about 240. A chain is then about 1,040 flops long and
 takes about 10.4 us to load at the scan clock's period.
 
 
@@ -606,13 +607,13 @@ Tile
 ----
 
 A lane has 256 flops in its stores and instruction register (0.365 um2 each)
-and about 1,400 other cells (0.08 um2), 205 um2 in all. With the tile's own
+and about 1,400 other cells (0.08 um2), 205 um2 in all. With the tile
 registers and merges, 24 lanes take about 5,200 um2 of cells. At the
 specification's 64% utilization the tile core is 5,200 / 0.64 = 8,125 um2, so
 the tile is 128 x 64 um at 2:1.
 
 The lanes sit in 24 columns of 128 / 24 = 5.3 um across the long edge, lane 0
-at the west. Each column lies under its own 64 instruction pins, which
+at the west. Each column lies under the 64 instruction pins of its lane, which
 alternate between M5 and M3 on the north edge. The 1,536 pins need one pin per
 83 nm of edge, against 2,666 M5 tracks (48 nm pitch) and 3,555 M3 tracks
 (36 nm pitch) along 128 um. The exchange and guard bus runs along the tile to
@@ -626,15 +627,15 @@ Bank and strip
 A bank holds a tile's twelve SRAMs in two rows of six, none rotated, with a
 4 um gap on each macro's pin side. It is 6 x (16.72 + 4) = 124 um wide and
 2 x 84 um of macros plus about 6 um of halo, 174 um, high. Column c of the bank
-holds the two macros of lanes 4c to 4c + 3, so each SRAM sits above its own
-lanes (20.7 um of bank per 21.3 um of tile). The read wires run straight down
-on M5 and M7, and those of the far row pass over the near row, because the
-macros block only M1 to M4.
+holds the two macros of lanes 4c to 4c + 3, and each SRAM sits above the two
+lanes that it feeds (20.7 um of bank per 21.3 um of tile). The read wires run
+straight down on M5 and M7, and those of the far row pass over the near row,
+because the macros block only M1 to M4.
 
 A 12 um strip of top logic between each bank and its tile holds the BIST
 comparators (about 600 cells), the 128-bit write data register and the
 address repeaters. It is mostly tracks for the 1,536 read wires crossing it.
-The bank gains one column of two macros for every four lanes, so the
+Because the bank gains one column of two macros for each four lanes, the
 floorplan is derived again from ``LANES`` after trial synthesis. Above 24
 lanes the bank takes a third row rather than outgrow the tile's edge.
 
@@ -653,12 +654,12 @@ Cluster
        bank2   bank3  | bist  |  bank7   bank6
     south: scan and test
 
-The tiles are placed R0 (T0, T1), MX (T2, T3), MY (T4, T5) and R180 (T6, T7),
-so every instruction edge faces its bank and every exchange edge faces the
-spine. Each bank follows its tile's orientation, so column c always lies over
-lanes 4c to 4c + 3. The channels between tiles are 10 um wide, the widest the
-statement of work allows. The outer tiles (T0, T2, T4, T6) reach the spine
-through the channel beside them and the middle channel, about 90 signals
+The tiles are placed R0 (T0, T1), MX (T2, T3), MY (T4, T5) and R180 (T6, T7).
+Each tile's instruction edge then faces its bank and its exchange edge faces
+the spine. Each bank follows its tile's orientation, and column c lies over
+lanes 4c to 4c + 3 in each tile. The channels between tiles are 10 um wide, the
+widest the statement of work allows. The outer tiles (T0, T2, T4, T6) reach the
+spine through the channel beside them and the middle channel, about 90 signals
 each.
 
 The spine is about 40 um wide. It holds the sequencers next to their tiles,
@@ -699,8 +700,8 @@ the die area:
      - 614.3 x 530.3 um, 325,753 um2
      - at most 325,800 um2
 
-The first cut above (580 x 520 um, tile 128 x 64 um) came before synthesis;
-the tile grew with the scan flops and the cluster with the SRAM row gap and
+The first cut above (580 x 520 um, tile 128 x 64 um) came before synthesis.
+The tile grew with the scan flops, and the cluster with the SRAM row gap and
 the edge margins.
 
 
@@ -708,9 +709,10 @@ Power grid
 ==========
 
 The cluster has one always-on rail pair, VDD and VSS. Supply enters only at
-flip-chip bumps in a 50 um checkerboard over the whole die. Over 580 x 520 um
-this gives 12 columns and 10 rows, 120 bumps, 60 of each rail. Each bump is a
-feed point for the M9 straps of its rail under a 20 um pad.
+flip-chip bumps in a 50 um checkerboard over the whole die. Over the first cut
+of the die (580 x 520 um) this gives 12 columns and 10 rows, 120 bumps, 60 of
+each rail. Each bump is a feed point for the M9 straps of its rail under a
+20 um pad.
 
 .. list-table::
    :header-rows: 1
@@ -725,9 +727,9 @@ feed point for the M9 straps of its rail under a 20 um pad.
      - M1 and M2 rails; M5 and M6 straps; the M6 straps are the tile's supply
        pins
 
-Static drop is linear in current, so the statement of work's 3% at 1.25 times
-peak power equals 3 / 1.25 = 2.4% at peak. The drops of the two levels add, and
-the budget is shared as follows.
+Because static drop is linear in current, the statement of work's 3% at 1.25
+times peak power equals 3 / 1.25 = 2.4% at peak. The drops of the two levels
+add, and the budget is shared as follows.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +737,7 @@ the budget is shared as follows.
 
    * - Level
      - At 1.25 x peak
-     - At peak, as signoff measures
+     - At peak, as sign-off measures
    * - tile
      - 0.6%
      - 0.48%
@@ -751,16 +753,16 @@ bumps down through M9 to M5, while the tile is fed over its whole area from
 M7 straps a few micrometres above its cells.
 
 The peak workload is the testbench's sustained run (run ``workload``) with
-every guard true and random truth tables. Each instruction macro counts
+all guards true and random truth tables. Each instruction macro counts
 2.0 mW at full read rate, so the 96 macros count 192 mW. This is an estimate,
-because the kit's SRAM views carry no real power data, and every IR figure
+because the kit's SRAM views carry no real power data, and any IR figure
 that rests on it is an estimate too. The kit's Liberty for the macro carries
-its own clock energy (1.345 pJ per clock edge) and leakage (129 uW), about
-3.1 mW at 1.11 GHz, and signoff adds the 2.0 mW on top of it. That would count
-96 x 5.1 = 491 mW. The build therefore makes a copy of that Liberty without
-power groups, timing unchanged, under ``build/`` and outside the repository,
-and names it as the macro's view. The grid note gives IR maps at peak and at
-1.25 times peak.
+clock energy (1.345 pJ per clock edge) and leakage (129 uW) of its own, about
+3.1 mW at 1.11 GHz, and sign-off adds the 2.0 mW on top of it. That would
+count 96 x 5.1 = 491 mW. The build therefore makes a copy of that Liberty
+without power groups, timing unchanged, under ``build/`` and outside the
+repository, and names it as the macro's view. The IR maps at peak and at 1.25
+times peak are given in *Power grid*, the grid note.
 
 
 Timing plan
@@ -779,12 +781,13 @@ fan-out to the 192 store write multiplexers and the lane's output flops. It is
 estimated at 0.73 ns, or 0.767 ns with the 5% derate. The period less 27 ps
 of uncertainty leaves 0.873 ns, so 0.106 ns remain, about 80 ps after the
 flop's setup time. The merge of 24 lanes into the east-edge registers (about
-0.13 ns of OR gates and 120 um of wire) would leave -56 ps in the same cycle,
-so it takes a cycle of its own.
+0.13 ns of OR gates and 120 um of wire) would leave -56 ps in the same cycle.
+It therefore takes a separate cycle.
 
-Every long wire has a flop at both ends: the SRAM path, the guard loop and the
-exchange. Flat timing across the hierarchy is checked by a project script,
-because the top is timed against the tile's Liberty view.
+Each long wire has a flop at both ends. The long wires are those of the SRAM
+path, the guard loop and the exchange. Flat timing across the hierarchy is
+checked by a project script, because the top is timed against the tile's
+Liberty view.
 
 Partition budgets of the tile
 -----------------------------
@@ -808,8 +811,10 @@ Partition budgets of the tile
      - the scan period split evenly
 
 The inside of the tile therefore has 0.900 - 0.40 - 0.027 = 0.473 ns from
-``instr_word`` to the instruction registers, less their setup. The cluster's
-own port budgets are given in *Cluster interface*.
+``instr_word`` to the instruction registers, less their setup. The
+``instr_word`` budget is an estimate, because it rests on the SRAM's
+typical-only view. The port budgets of the cluster are given in *Cluster
+interface*.
 
 
 Clock trees
@@ -818,7 +823,7 @@ Clock trees
 The tile has one tree from ``clk`` through its 24 lane clock gates. Its
 insertion delay, about 0.2 ns at SS, goes into the tile's timing views as the
 clock tree path, and the cluster's tree reaches each tile's ``clk`` pin that
-much ahead of the top's own registers.
+much ahead of the top's registers.
 
 At the cluster, one tree starts at each clock mux. The core tree reaches the
 top's registers, the eight tiles' clock pins and the 96 SRAM clock pins, each
@@ -875,11 +880,10 @@ not check them.
    a slot.
 #. A value received inside a skippable block and used outside it is received
    in an unguarded step, since it would be lost when the block is skipped.
-#. A program writes every SRAM row, every block table entry and every
-   schedule row, and initializes every store bit before a result depends on
-   it.
-#. The cluster's schedule uses the link input in exactly as many slots, and in
-   the same order, as the neighbor's schedule sends to its link output.
+#. A program writes all SRAM rows, block table entries and schedule rows,
+   and initializes each store bit before a result depends on it.
+#. The cluster's schedule uses the link input in as many slots, and in the
+   same order, as the neighbor's schedule sends to its link output.
 
 
 Trial synthesis
@@ -920,7 +924,7 @@ commit ecb5026. Cells are counted before the scan swap.
      - 6,365
      - +12,347
 
-Registers come to exactly 264 per lane plus 72. The logic per lane is not
+Registers come to 264 per lane plus 72. The logic per lane is not
 linear in ``LANES``, because the exchange merge and the fan-out buffering grow
 with it. 24 lanes come nearest the estimate, so ``LANES`` stays 24, with 12
 instruction macros per tile, 96 in the cluster, and 192 evaluations per
