@@ -930,8 +930,8 @@ with it. 24 lanes come nearest the estimate, so ``LANES`` stays 24, with 12
 instruction macros per tile, 96 in the cluster, and 192 evaluations per
 cycle.
 
-The first synthesis of the top's own logic (``make epc_cluster``, same
-settings, tiles as hardened blocks) gave 46,564 cells including the 8 tile
+The synthesis of the top's own logic (``make epc_cluster`` on fb10eab, same
+settings, tiles as hardened blocks) gives 46,541 cells including the 8 tile
 instances and the 96 SRAM macros, against the plan's estimate of 38,000 and
-the specification's limit of 76,000. 16,414 of them are flops, of which the
+the specification's limit of 76,000. 16,670 of them are flops, of which the
 schedule table holds 9,216.
