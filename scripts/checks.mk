@@ -9,7 +9,8 @@ CHECK_CLUSTER := $(BUILD)/epc_cluster
 check-floorplan-tile: $(CHECK_TILE)/4_place.odb
 	INPUT=$< LIBS_SLOW="$(LIBS_SS)" $(PNR) scripts/check_floorplan.tcl
 
-check-floorplan-cluster: $(CHECK_CLUSTER)/4_place.odb
+# The cluster's chains are stitched again after the clock tree, so its final layout is checked
+check-floorplan-cluster: $(CHECK_CLUSTER)/$(CLUSTER_FINAL).odb
 	INPUT=$< LIBS_SLOW="$(LIBS_SS)" $(PNR) scripts/check_floorplan.tcl
 
 check-vt: $(CHECK_TILE)/4_place.v $(CHECK_CLUSTER)/4_place.v
