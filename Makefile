@@ -178,11 +178,8 @@ handoff: $(HANDOFF)/epc_tile/SHA256SUMS $(HANDOFF)/epc_cluster/SHA256SUMS
 all: handoff
 
 # Continuous integration
-# make -j 5 ci runs five lanes side by side, each one step at a time, and their threads add up to
-# the machine's 15 cores: the flow and the own checks at THREADS each, the cluster's function
-# checks and the tile's sign-off runs at 3 each, and the drawings at 1. A step that needs a cluster
-# file asks for the tile's views first, since make would otherwise build a view and the cluster's
-# synthesis at once.
+# Five lanes of one step at a time, whose threads add up to the machine's 15 cores. Cluster steps
+# ask for the tile's views first, so that make does not build a view and the cluster at once.
 CI := $(BUILD)/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_FUNCTION_CORES := 3
@@ -251,10 +248,8 @@ ci-flat-timing: ci-tile-views .WAIT $(CI_FLAT_INPUTS)
 ci-test-flat-timing: ci-tile-views .WAIT $(CI_FLAT_INPUTS)
 	$(MAKE) --no-print-directory test-flat-timing FLAT_CLUSTER_SPEF=$(CLUSTER)/$(CLUSTER_FINAL).spef
 
-# Sign-off
-# make signoff rebuilds both levels, runs the whole sign-off of the tile and then of the cluster,
-# and then the own checks on the same build. Every step runs even when an earlier one fails; the
-# verdicts and the checks' results are printed at the end, and any failure fails the target.
+# Sign-off of both levels, then the project's checks on the same build
+# Every step runs, and the target fails at the end on any failure.
 SIGNOFF_CORES := 12
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_CHECKS := flat-timing scan-sim-tile scan-sim-cluster reset-xcheck check-floorplan-tile \
