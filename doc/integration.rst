@@ -24,8 +24,11 @@ Hand-off set
 ``SHA256SUMS`` file of digests in each. The cluster's files come from its last
 stage, the hold ECO on the routed layout (``8_eco``), and the tile's from its
 routed layout (``7_route``). Built on the current commit, the cluster's set is
-the ECO layout of 4101344 and the tile's set the layout of af7fc8d, since
-neither level's flow has changed since.
+the layout of 5b3bb4d, with its chains stitched again in clock tree order and
+a 12 ps hold margin in the ECO, which a fresh clone of 1e585fd rebuilt byte for
+byte. The tile's set is the layout of af7fc8d, whose flow has not changed
+since. The timing models and the link figures below are still those of the
+ECO layout of 4101344, the last one whose views were read.
 
 .. list-table::
    :header-rows: 1
@@ -381,15 +384,15 @@ below. The timing models carry the trees as ``min_clock_tree_path`` and
      - Limit, SS TT FF
    * - ``core_clk``, ``func``
      - skew
-     - 55.9 ps
-     - 41.3 ps
-     - 35.6 ps
+     - 69.6 ps
+     - 52.2 ps
+     - 43.0 ps
      - 90, 70, 60 ps
    * - ``core_clk``, ``func``
      - insertion delay
-     - 654.9 ps
-     - 485.8 ps
-     - 390.5 ps
+     - 659.4 ps
+     - 489.0 ps
+     - 393.1 ps
      - 750, 550, 450 ps
    * - ``ring_clk``, ``func``
      - earliest to latest arrival
@@ -399,19 +402,21 @@ below. The timing models carry the trees as ``min_clock_tree_path`` and
      - none
    * - ``scan_clk``, ``shift``
      - skew
-     - 80.2 ps
-     - 51.8 ps
-     - 39.4 ps
+     - 82.5 ps
+     - 53.7 ps
+     - 43.0 ps
      - none
    * - ``scan_clk``, ``shift``
      - insertion delay
-     - 673.5 ps
-     - 494.1 ps
-     - 393.9 ps
+     - 672.5 ps
+     - 494.6 ps
+     - 395.0 ps
      - none
 
-All figures come from ``make flat-timing`` on the ECO layout of 4101344, with
-all tile copies timed flat. Skew is the latest less the earliest late arrival
+The figures come from ``make flat-timing`` on the layout of 5b3bb4d, in the
+CI run of 1e585fd, with all tile copies timed flat. The ``ring_clk`` row is
+from the ECO layout of 4101344, since flat timing reports no ``ring_clk``
+range. Skew is the latest less the earliest late arrival
 at the registers of the top and all tiles, and insertion delay their mean
 arrival. The SRAMs' clock pins are left out of both.
 
@@ -545,11 +550,12 @@ clock gate takes ``scan_en`` as its test enable. The cluster has 64 chains.
 Chain i runs from ``scan_in[i]`` through a segment of the top's flops, enters
 tile i / 8 (``u_tile_0`` to ``u_tile_7``) at its ``scan_in[i mod 8]``, passes
 that tile chain and leaves the tile's ``scan_out[i mod 8]`` for
-``scan_out[i]``. The chains are stitched by location after the first global
-placement, so a later layout can order and divide them differently. The lengths
-below are those of the ECO layout of 4101344, walked from its netlists with the
-chain walker of ``make scan-sim-cluster``. Read them again from each new
-layout.
+``scan_out[i]``. The chains are stitched by location after global placement,
+and again after the clock tree, where each tile's share of the top's flops is
+ordered by clock gate, leaf net and place. A later layout can order and divide
+them differently. The lengths below are those of the layout of 5b3bb4d, walked
+from its netlists with the chain walker of ``make scan-sim-cluster``, and the
+ECO layout of 4101344 has the same. Read them again from each new layout.
 
 .. list-table::
    :header-rows: 1
@@ -574,8 +580,8 @@ layout.
 The pattern repeats for each tile. The chains hold 67,928 flops, 16,664 of
 the top and 6,408 of each tile. Because each flop passes its inverted output
 to the next, a chain of odd length inverts its data. The scan shift simulation
-passed through all 64 chains of the final netlist of the 1bd9851 layout, whose
-chains are the same. The records show no run of it on the ECO netlist.
+passed through all 64 chains of the final netlists of 4101344 (on its own
+build) and of 5b3bb4d (in the CI run of 1e585fd).
 
 Scan protocol
 -------------

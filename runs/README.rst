@@ -12,8 +12,8 @@ named. The records ``epc_cluster_place.rst``, ``epc_tile_route.rst`` and
 ``epc_cluster_route.rst`` tell how the floorplans, the tile's pins and the first
 routed cluster were reached; the commits that they name belong to an earlier
 history of this repository that was not kept, and their figures are superseded
-by the rows below, which the records ``first_pass.rst`` and ``second_pass.rst``
-explain.
+by the rows below, which the records ``first_pass.rst``, ``second_pass.rst``
+and ``closure.rst`` explain.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +400,66 @@ explain.
      - n/a
      - n/a
      - Top grid and review cases
+   * - dc16e82
+     - tile
+     - whole sign-off: SIGNOFF PASS, outline goal 9,405.8 um2
+     - +69.9
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 6,385
+     - Closure
+   * - f176f40
+     - cluster
+     - whole sign-off of the 4101344 layout: stopped by the out-of-memory killer after 15 checks had passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,503
+     - Closure
+   * - f176f40
+     - cluster
+     - own checks on the 4101344 layout: flat timing, scan shift, reset, floorplan, Vt, BIST on the final netlists pass
+     - +57.8
+     - 0
+     - +5.4
+     - n/a
+     - n/a
+     - n/a
+     - Closure
+   * - 02c72fc
+     - cluster
+     - ECO stage, chains in clock tree order, SRAM clocks moved up the tree, 8 ps margin: 1,358 hold buffers
+     - +25.3
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 10,780
+     - Closure
+   * - 5b3bb4d
+     - cluster
+     - ECO stage with the 12 ps hold margin: 1,597 hold buffers
+     - +25.2
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 10,798
+     - Closure
+   * - 1e585fd
+     - both
+     - CI from a fresh clone: passed, 5b3bb4d layout rebuilt byte for byte, flat timing 6 of 6 (cluster)
+     - +57.8
+     - 0
+     - +5.4
+     - n/a
+     - 0
+     - 10,798
+     - Closure
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
