@@ -39,11 +39,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 puts "cts: $index SRAM clock pins behind buffers of their own"
 set_dont_touch [get_cells $sram_buffers]
 
-# Build one tree behind each clock mux. The tiles' clock pins count with the insertion delay of
-# their views, so the tree reaches them that much earlier than the registers and SRAMs. Without a
-# bound the builder spent 604 ps of skew on timing, and the port registers then missed their
-# budgets, so skew is held to 40 ps, within the port registers' 45 ps. The bound is an option of
-# the tool's own tree builder, so it comes from the tool layer as CTS_TOOL_ARGS.
+# Build one tree behind each clock mux, skew bounded to 40 ps (CTS_TOOL_ARGS). Unbounded, the
+# builder spent 604 ps of skew on timing and the port registers missed their 45 ps budgets.
 set skew_bound [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$skew_bound
@@ -58,13 +55,10 @@ source flow/cluster/scan_order.tcl
 detailed_placement
 estimate_parasitics -placement
 
-# Balance the ring clock's tree with the core clock's in shift mode. There both clock muxes pass
-# scan_clk, and the chains and the bridge's paths run between the two trees; the first routed
-# cluster clocked the ring registers 286 ps before the core registers that they feed, and its
-# flat shift timing missed hold by that much. In functional mode the two clocks are asynchronous
-# and their paths are bounded without clock latency, so the delay changes nothing there. A chain
-# of delay cells between the ring clock mux and its tree takes up the difference at the slow
-# corner; the first two cells measure the delay of one.
+# Delay the ring tree to the core tree's arrival in shift mode, where both muxes pass scan_clk
+# and the chains cross between the trees (286 ps of hold missed without it). The two clocks are
+# asynchronous in functional mode, so the delay changes nothing there. The first two cells
+# measure the delay of one.
 proc ring_delay_chain {count} {
     set block [ord::get_db_block]
     set mux_output [[$block findInst u_ring_clock_mux.u_mux] findITerm Y]

@@ -1,10 +1,4 @@
-# Cluster hold ECO on the routed database
-#
-# The routed cluster misses hold at a few ends at the fast corner on extracted wires, where the
-# global route's estimates met it. This stage times the routed layout on its extraction, repairs
-# slew on the nets that the modes hold constant, pads only the ends near a hold miss, legalizes
-# the new cells, and routes again the nets whose pins changed or moved; the rest of the wiring
-# stays.
+# Cluster hold ECO
 
 source flow/common/open.tcl
 source flow/common/report.tcl
