@@ -229,3 +229,43 @@ coverage and mutants at both levels, and passed flat timing in all six runs
 (setup +57.8 ps at SS, hold +5.4 ps at FF, core clock skew 69.6 ps and
 insertion delay 659.4 ps at SS) and the scan shift through all 64 chains.
 ``make handoff`` in the same clone then wrote both levels' sets.
+
+Partial sign-off of the 5b3bb4d layout
+--------------------------------------
+
+``signoff run signoff/epc_cluster.toml -D build=... -j 4 --only
+electrical,slack,routing,drc,lvs,ir,power`` ran on 5b3bb4d against the
+layout built in a second build folder. It passed:
+
+- lvs: 7 of 7 items (the SRAMs taken as their LEF pins, the tile traced to its
+  pins);
+- electrical: 13 of 13 items, worst slew 0.282 ns against 0.32 ns at SS
+  (``rebuffer29297/Y``).
+
+Its timing sessions finished at all three corners of both modes before the run
+was stopped to give the cores to a second run, and their end slacks read:
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup, ps   Hold, ps
+=====  ======  ==========  ==========
+func   SS      +22.5       +16.8
+func   TT      +120.7      +13.3
+func   FF      +176.0      +6.7
+shift  SS      +5,351.5    +8.8
+shift  FF      +5,630.6    +6.7
+=====  ======  ==========  ==========
+
+Against the 4101344 layout (setup +13.6 ps, hold +2.8 ps), setup is 8.9 ps
+better and hold 3.9 ps better; the worst hold end
+(``u_sequencer_2.fetch_step[1]``) reads +12.1 ps in the flow, 5.4 ps above
+sign-off, within the 8.7 ps measured above. The slack check itself had not
+reported when the run was stopped, so these are the timing sessions'
+figures, not a verdict.
+
+A second run (``-j 13 --only slack,drc,ir,power,routing,crossings``, on
+1e585fd) followed. By the time this record was written it had passed
+crossings (7 of 7), drc (3 of 3; 670 of the die's 3,348 windows, 498,606
+markers, all in the 13 rules that stock blocks break too), power (4 of 4)
+and slack (48 of 48), so setup and hold meet sign-off at every corner of
+both modes on this layout. Its ir and routing checks had not reported, and no
+whole run has judged this layout.
