@@ -249,7 +249,8 @@ ci-test-flat-timing: ci-tile-views .WAIT $(CI_FLAT_INPUTS)
 	$(MAKE) --no-print-directory test-flat-timing FLAT_CLUSTER_SPEF=$(CLUSTER)/$(CLUSTER_FINAL).spef
 
 # Sign-off of both levels, then the project's checks on the same build
-# Every step runs, and the target fails at the end on any failure.
+# Every step runs, and the target fails at the end on any failure. The whole runs write their
+# figures to runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_CORES := 12
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_CHECKS := flat-timing scan-sim-tile scan-sim-cluster reset-xcheck check-floorplan-tile \
@@ -281,13 +282,13 @@ signoff: epc_tile epc_cluster .WAIT signoff-run-tile .WAIT signoff-run-cluster .
 signoff-run-tile:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/epc_tile.exit
-	{ signoff run signoff/epc_tile.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_tile; \
+	{ signoff run signoff/epc_tile.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_tile; \
 	    echo $$? > $(SIGNOFF_LOGS)/epc_tile.exit; } 2>&1 | tee $(SIGNOFF_LOGS)/epc_tile.log
 
 signoff-run-cluster:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/epc_cluster.exit
-	{ signoff run signoff/epc_cluster.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_cluster; \
+	{ signoff run signoff/epc_cluster.toml -D build=$(BUILD) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_cluster; \
 	    echo $$? > $(SIGNOFF_LOGS)/epc_cluster.exit; } 2>&1 | tee $(SIGNOFF_LOGS)/epc_cluster.log
 
 # Own checks, each in a make of its own, so that a failure stops none of the others
