@@ -460,6 +460,16 @@ and ``closure.rst`` explain.
      - 0
      - 10,798
      - Closure
+   * - 7357e48
+     - both
+     - release run, make signoff from a fresh clone: tile SIGNOFF PASS, cluster SIGNOFF FAIL on the record check only, own checks 9 of 9 pass
+     - +22.5
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 10,798
+     - Release run
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
