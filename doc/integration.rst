@@ -27,8 +27,9 @@ routed layout (``7_route``). Built on the current commit, the cluster's set is
 the layout of 5b3bb4d, with its chains stitched again in clock tree order and
 a 12 ps hold margin in the ECO, which a fresh clone of 1e585fd rebuilt byte for
 byte. The tile's set is the layout of af7fc8d, whose flow has not changed
-since. The timing models and the link figures below are still those of the
-ECO layout of 4101344, the last one whose views were read.
+since. The timing models and the link figures below were read from the views
+that ``make handoff`` wrote in a fresh clone of ffd649c on 2026-12-22, whose
+layouts were byte for byte those of the release run (record *Release run*).
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +117,8 @@ Outline and pins
 The pins are placed by the floorplan stage. Every signal pin is a
 0.024 x 0.084 um shape at the die edge, on M5 on the north and south edges and
 on M4 on the west edge. The east edge has no pin. The positions below are read
-from the ECO layout of 4101344, and the LEF gives the exact shape of each pin.
+from the LEF of the ffd649c clone (see Hand-off set), the same as on the ECO
+layout of 4101344, and the LEF gives the exact shape of each pin.
 Coordinates are in um from the die's lower left corner.
 
 .. list-table::
@@ -368,9 +370,10 @@ when its select changes under a high clock.
 One tree starts at each mux. The chip's tree must balance the ``clk`` pins of
 all copies against the chip's registers, taking each copy's insertion delay
 below. The timing models carry the trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` and ``ring_clk`` (``clk`` at SS 568.3 to
-639.6 ps, at FF 336.7 to 380.0 ps, rising edge, views of the ECO layout of
-4101344). ``scan_clk`` has none, because the models are of mode ``func``.
+``max_clock_tree_path`` of ``clk`` and ``ring_clk`` (``clk`` at SS 544.9 to
+671.9 ps, at FF 325.8 to 399.1 ps, rising edge at a 40 ps transition, views
+of the ffd649c clone above). ``scan_clk`` has none, because the models are
+of mode ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +399,9 @@ below. The timing models carry the trees as ``min_clock_tree_path`` and
      - 750, 550, 450 ps
    * - ``ring_clk``, ``func``
      - earliest to latest arrival
-     - 425.7 to 505.4 ps
-     - 308.6 to 364.0 ps
-     - 243.8 to 286.9 ps
+     - 455.3 to 486.4 ps
+     - 331.4 to 352.0 ps
+     - 262.1 to 277.9 ps
      - none
    * - ``scan_clk``, ``shift``
      - skew
@@ -415,8 +418,9 @@ below. The timing models carry the trees as ``min_clock_tree_path`` and
 
 The figures come from ``make flat-timing`` on the layout of 5b3bb4d, in the
 CI run of 1e585fd, with all tile copies timed flat. The ``ring_clk`` row is
-from the ECO layout of 4101344, since flat timing reports no ``ring_clk``
-range. Skew is the latest less the earliest late arrival
+read from the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
+(rising edge, 40 ps transition, ffd649c clone above), since flat timing
+reports no ``ring_clk`` range. Skew is the latest less the earliest late arrival
 at the registers of the top and all tiles, and insertion delay their mean
 arrival. The SRAMs' clock pins are left out of both.
 
@@ -441,14 +445,15 @@ arc), and ``link_in_ready`` comes from a register and does not depend on
 ``link_in_valid`` in the same cycle.
 
 Time the link between two copies with the timing models rather than the
-budgets. In the views of the ECO layout of 4101344 at SS, the link outputs
-switch at most 0.947 ns after the edge at ``clk`` (``link_out_valid`` at
-11.5 fF), and the link inputs need their data at most 0.228 ns after the next
-edge (``link_out_ready``). Two copies whose ``clk`` pins see the same edge
-thus leave about 0.18 ns or more for the wire, the skew between the two pins
-and your clock uncertainty. At FF the earliest output switches 0.440 ns after
-the edge, 0.150 ns later than the largest hold requirement of a link input
-(0.290 ns).
+budgets. In the SS view of the ffd649c clone above, with a 40 ps transition
+at ``clk`` and at the inputs and 11.52 fF on each output, the link outputs
+switch at most 0.927 ns after the edge at ``clk`` (``link_in_ready``), and
+the link inputs need their data at most 0.284 ns after the next edge
+(``link_in_valid``). Two copies whose ``clk`` pins see the same edge thus
+leave about 0.26 ns for the wire, the skew between the two pins and your
+clock uncertainty. In the FF view, under the same conditions, the earliest
+link output switches 0.461 ns after the edge, 0.149 ns later than the largest
+hold requirement of a link input (0.312 ns, ``link_in_valid``).
 
 Of the neighbor's protocol, *Cluster interface* asks only that it sends as
 many words as this copy's schedule consumes, in the same order, and counts a
