@@ -47,6 +47,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 report_cts -out_file $::env(BLOCK_DIR)/reports/5_cts_tree.txt
 unset_dont_touch [get_cells $sram_buffers]
 
+# Clock buffers on the scan clock's way to the muxes
+source flow/cluster/scan_clock.tcl
+
 # Stitch the chains again in clock tree order. The stitch at placement goes by location alone, and
 # its links between clock gate branches took most of the hold buffers.
 source flow/cluster/scan_order.tcl
