@@ -269,3 +269,74 @@ markers, all in the 13 rules that stock blocks break too), power (4 of 4)
 and slack (48 of 48), so setup and hold meet sign-off at every corner of
 both modes on this layout. Its ir and routing checks had not reported, and no
 whole run has judged this layout.
+
+Scan clock to the muxes
+-----------------------
+
+The "other functional" class above kept 922 buffers, and the record named
+the cause: the clock tree stage times shift mode while ``scan_clk`` still
+runs as one bare wire from its port on the south edge to the two clock muxes.
+The functional constraints hold ``scan_clk`` low, so no repair before the
+tree stage buffers that net. Its shift-mode hold report before repair (the
+tree stage of the 5b3bb4d layout) shows the net at 76 fF, the core mux
+switching 276 ps and the ring mux 400 ps after the port at FF, and a
+420 ps slew at the port at SS. The ring tree's delay cells and the
+stage's shift-mode hold repair (692 buffers, from a worst end of -79.4 ps,
+``u_ring.u_bridge.u_acknowledge_sync.first_stage``) were sized to those
+arrivals. A later stage's slew repair then put two BUFx3 on the wire (they
+stand in the routed layout), which moved the arrivals that the repair had
+padded against.
+
+a844b07 adds ``flow/cluster/scan_clock.tcl``, sourced by the tree stage right
+after the trees are built: with ``scan_clock_repeaters`` at 1 it puts a
+BUFx12 at the port, one every 100 um on a trunk north to the nearer mux's
+row, and one on the way to each mux (7 in all). It is committed at 0, and
+with it at 0 the cluster's layout came out byte for byte as that of 5b3bb4d
+(``8_eco.def`` and ``8_eco.v``, in a clone of ffd649c brought to a844b07,
+with its own build folder). With it at 1, in the same clone (``make
+epc_cluster``, then ``make hold-classes``):
+
+===============================  ============  =============
+Figure                           5b3bb4d       a844b07, at 1
+===============================  ============  =============
+Shift hold before tree repair    -79.4 ps      -29.6 ps
+Tree stage's shift hold buffers  692           67
+Ring lead in shift, left         -0.6 ps       +16.2 ps
+Cells after the ECO              60,385        59,874
+Cell area after the ECO          10,798.3 um2  10,751.7 um2
+Hold buffers, all classes        1,597         1,047
+Of which other functional        922           466
+Of which crossbar schedule       477           392
+Setup at SS (flow)               +25.2 ps      +9.6 ps
+Hold at FF (flow)                +12.1 ps      +12.1 ps
+Router violations                0             0
+===============================  ============  =============
+
+The worst setup end at 1 is not on the scan clock: it is the functional path
+from the port ``scan_in[43]`` to the chain's first flop ``u_bank_5.addr_q[6]``
+through two inverters and a slew buffer, against the port's 0.450 ns budget.
+Earlier tries in the same build folder, each a working copy of the tree
+stage that was not committed, gave these flow figures after the ECO:
+
+- nine repeaters on two separate ways from the port, after the tree: setup
+  +33.4 ps, hold +12.1 ps, 59,967 cells, 1,135 hold buffers (557 other
+  functional);
+- no shift-mode hold repair at the tree stage at all: setup +5.7 ps, 59,907
+  cells, shift hold -47.1 ps before the ECO's repair (hold buffers not
+  counted);
+- the tool's own repair of clock input nets, after the tree: it put no
+  buffer on this net, shift hold stayed at -79.4 ps before the tree stage's
+  repair, and the flow read setup +17.3 ps with 60,282 cells;
+- repeaters placed before the tree (a debugging session of the stage only):
+  the tree builder moves the core mux as the root of its tree, from beside
+  the ring mux near (127, 261) um to near (301, 239) um, so the last repeater
+  was left far from it with a 114 ps slew at its input; the repeaters
+  therefore go in after the tree.
+
+So the flow's setup on this floorplan moves by some 25 ps with the placement
+of the chains' first flops, whatever the scan clock does, and the hold
+buffers fall by 460 to 550 with any of the buffered ways.
+
+What was not run: no sign-off, flat timing, scan shift or equivalence run
+has judged the layout at 1, so it is not the hand-off layout. The next
+layout turns it on, and needs both whole runs again.
