@@ -12,8 +12,9 @@ below them, and the spine with the sequencers, crossbar, link, ring node and
 BIST runs down the centre.
 
 The ports and protocols are specified in *Cluster interface* and the
-registers in *Ring registers*. The cluster is not signed off yet (see What is
-not signed off).
+registers in *Ring registers*. Both levels are signed off in release 1.0,
+the release run on ffd649c; what that sign-off does not cover is listed
+under What is not signed off.
 
 
 Hand-off set
@@ -194,8 +195,9 @@ Routing layers and blockages
 
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7. M1
 holds only cells and the rails, and M8 and M9 carry only the power straps. The
-tile routes on M1 to M6 inside its own outline. The cluster's whole sign-off on
-1bd9851 found no net above M7 and no supply above M9.
+tile routes on M1 to M6 inside its own outline. The cluster's whole sign-off in
+the release run on ffd649c found no net above M7 and no supply above M9, and
+the tile's none above M6.
 
 The abstract obstructs M1 to M9 over the whole outline, so no layer up to M9
 is free over the cluster. Route the chip's signals around the copies. Only the
@@ -276,7 +278,7 @@ Current and drop
 
 The peak load is the testbench's sustained workload (run ``workload``, every
 guard true, random truth tables), which the cluster's whole sign-off in
-the release run on 7357e48 measured at 447.7 mW, in mode ``func`` at TT between 17,743 and
+the release run on ffd649c measured at 447.7 mW, in mode ``func`` at TT between 17,743 and
 20,038 ns of the run. That figure counts each tile at the 25.52 mW of the
 tile's whole sign-off in the same run and 2.0 mW for each of the 96 SRAMs, and it
 is therefore an estimate. The supply is 0.7 V.
@@ -315,11 +317,11 @@ runs).
    * - top, at peak
      - 1.27%
      - 1.36%
-     - cluster whole sign-off on 1bd9851
+     - cluster whole sign-off, release run on ffd649c
    * - tile, at peak
      - 0.195%
      - 0.189%
-     - tile whole sign-off on af7fc8d
+     - tile whole sign-off, release run on ffd649c
    * - both levels, at 1.25 x peak
      - 1.83%
      - 1.94%
@@ -627,9 +629,11 @@ the ring:
    stores.
 
 A run took about 5,500 core cycles from the start request to ``bist_done``
-(testbench run ``bist`` on the RTL, in the cluster's whole sign-off on
-1bd9851). The whole sign-off also passed ``bist`` and ``bist_stuck``, which
-finds a stuck bit in one SRAM model, on the synthesized and final netlists.
+(testbench run ``bist`` on the final netlists, ``make bist-sim-cluster`` in
+the release run on ffd649c: about 5,511 cycles). The cluster's whole
+sign-off in the same run passed ``bist`` and ``bist_stuck``, which finds a
+stuck bit in one SRAM model, on the RTL and the synthesized and final
+netlists.
 
 
 What is not signed off
@@ -644,15 +648,14 @@ What is not signed off
      - Run
    * - Tile
      - SIGNOFF PASS.
-     - tile whole sign-off in the release run on 7357e48
+     - tile whole sign-off, release run on ffd649c
    * - Cluster, the layout that the hand-off carries
-     - Every design check passed: DRC, LVS, equivalence, gate-level
-       simulation, routing, electrical (slew within 0.32 ns), slack (setup
-       +22.5 ps at SS, hold +6.7 ps at FF), power (447.7 mW) and IR (1.27%
-       and 1.36% at peak). The run failed its record check only, because the
-       recorded figures were those of an earlier layout, so the cluster is not
-       signed off until a whole run passes.
-     - cluster whole sign-off in the release run on 7357e48
+     - SIGNOFF PASS: DRC, LVS, equivalence, gate-level simulation, routing,
+       electrical (worst slew 0.282 ns against 0.32), slack (setup +22.5 ps
+       at SS, hold +6.7 ps at FF), power (447.7 mW), IR (1.27% and 1.36% at
+       peak) and the goals passed. The rows below say what these checks
+       leave out.
+     - cluster whole sign-off, release run on ffd649c
    * - SRAM timing
      - Estimate. The kit gives a typical view only, used at every corner with
        a 10% derate.
@@ -661,7 +664,7 @@ What is not signed off
      - Estimate. Each SRAM counts 2.0 mW at full read rate, because the kit's
        SRAM carries no real power data. Activity comes from a simulation
        without cell delays, so glitch power is left out.
-     - cluster whole sign-off on 1bd9851
+     - cluster whole sign-off, release run on ffd649c
    * - SRAM layout
      - Black box in the GDS, because the kit draws no layout for it. DRC and
        LVS took it as its LEF pins. You must merge a real macro before tape-out.
@@ -669,9 +672,9 @@ What is not signed off
    * - DRC and LVS depth
      - The kit has no LVS deck, so LVS traced the metal to the cells' pins
        without extracting devices, and the tile was traced to its pins. DRC ran
-       on 670 of the die's 3,348 windows and left 503,733 markers in 13 rules
+       on 670 of the die's 3,348 windows and left 498,606 markers in 13 rules
        that stock blocks break too. The kit has no antenna rules.
-     - cluster whole sign-off on 1bd9851
+     - cluster whole sign-off, release run on ffd649c
    * - Scan capture
      - Neither timed nor simulated, and no patterns exist.
      - none

@@ -470,6 +470,26 @@ and ``closure.rst`` explain.
      - 0
      - 10,798
      - Release run
+   * - a844b07
+     - cluster
+     - flow with the scan clock repeaters switched on (not committed on), to the hold ECO: 1,047 hold buffers (1,597 off); not signed off
+     - +9.6
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 10,752
+     - Closure
+   * - ffd649c
+     - both
+     - release 1.0, make signoff from a fresh clone: SIGNOFF PASS at both levels, own checks 9 of 9 pass (cluster sign-off slacks)
+     - +22.5
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 10,798
+     - Release run
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy

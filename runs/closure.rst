@@ -301,7 +301,7 @@ Figure                           5b3bb4d       a844b07, at 1
 ===============================  ============  =============
 Shift hold before tree repair    -79.4 ps      -29.6 ps
 Tree stage's shift hold buffers  692           67
-Ring lead in shift, left         -0.6 ps       +16.2 ps
+Ring tree early in shift, left   -0.6 ps       +16.2 ps
 Cells after the ECO              60,385        59,874
 Cell area after the ECO          10,798.3 um2  10,751.7 um2
 Hold buffers, all classes        1,597         1,047
