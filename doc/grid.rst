@@ -194,7 +194,7 @@ they rest on the 2.0 mW counted for each SRAM.
      - 0.195% (1.36 mV)
      - 0.243% (1.70 mV)
      - 0.6%
-     - tile whole sign-off in the release run on 7357e48, 25.52 mW
+     - tile whole sign-off in the release run on ffd649c, 25.52 mW
    * - tile
      - VSS
      - 0.189% (1.32 mV)
@@ -206,7 +206,7 @@ they rest on the 2.0 mW counted for each SRAM.
      - 1.266% (8.86 mV)
      - 1.582% (11.08 mV)
      - 2.4%
-     - cluster whole sign-off in the release run on 7357e48, 447.7 mW
+     - cluster whole sign-off in the release run on ffd649c, 447.7 mW
    * - top
      - VSS
      - 1.359% (9.51 mV)
@@ -218,7 +218,7 @@ they rest on the 2.0 mW counted for each SRAM.
      -
      - 1.826%
      - 3.0%
-     - ``make ir-maps`` in the release run on 7357e48
+     - ``make ir-maps`` in the release run on ffd649c
    * - sum
      - VSS
      -
@@ -230,8 +230,9 @@ Both levels meet their shares, and the sums stay under 3% on both rails. The
 top's worst points are still tile supply nodes, u_tile_5 for VDD at
 (395.23, 304.47) um and u_tile_6 for VSS at (541.30, 226.14) um. The largest
 branch current is 7.1 mA, on an M9 strap next to a VDD bump (``make ir-maps``
-in the release run on 7357e48, whose figures repeat those of the runs on
-1bd9851 and af7fc8d to the last digit given).
+in the release run on ffd649c, whose figures and maps repeat those of the run
+on 7357e48 byte for byte, and those of the runs on 1bd9851 and af7fc8d to the
+last digit given).
 
 The earlier grid (M7 over the tiles at 5 um, M8 and M9 at 10 um) dropped 2.47%
 of VDD at the tiles' supply nodes in the whole run on 312907e. A study on that
@@ -243,7 +244,7 @@ cases*).
 The tile's worst points lie in the top rows along the north edge, where the
 instruction word's input and hold buffers are packed (VDD at (30.00, 67.77) um,
 VSS at (29.67, 67.50) um). These points were read from the tile's whole
-sign-off in the release run on 7357e48.
+sign-off in the release run on ffd649c.
 
 Maps of the top
 ---------------
@@ -255,7 +256,7 @@ maps of the top are estimates, like the top's drops above.
 .. figure:: images/cluster_VDD_peak.png
 
    Top, VDD at peak (cluster whole sign-off in the release
-   run on 7357e48, ``build/signoff_cluster``), 0 to 20 mV. North is up.
+   run on ffd649c, ``build/signoff_cluster``), 0 to 20 mV. North is up.
 
 .. figure:: images/cluster_VDD_125.png
 
@@ -264,7 +265,7 @@ maps of the top are estimates, like the top's drops above.
 .. figure:: images/cluster_VSS_peak.png
 
    Top, VSS at peak (cluster whole sign-off in the release
-   run on 7357e48, ``build/signoff_cluster``), 0 to 20 mV.
+   run on ffd649c, ``build/signoff_cluster``), 0 to 20 mV.
 
 .. figure:: images/cluster_VSS_125.png
 
@@ -280,7 +281,7 @@ Maps of the tile
 .. figure:: images/tile_VDD_peak.png
 
    Tile, VDD at peak (tile whole sign-off in the release run on
-   7357e48, ``build/signoff_tile``),
+   ffd649c, ``build/signoff_tile``),
    0 to 2 mV. North is up.
 
 .. figure:: images/tile_VDD_125.png
@@ -290,7 +291,7 @@ Maps of the tile
 .. figure:: images/tile_VSS_peak.png
 
    Tile, VSS at peak (tile whole sign-off in the release run on
-   7357e48, ``build/signoff_tile``),
+   ffd649c, ``build/signoff_tile``),
    0 to 2 mV.
 
 .. figure:: images/tile_VSS_125.png

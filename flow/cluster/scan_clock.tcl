@@ -1,20 +1,10 @@
-# Repeaters on the scan clock's way from its port to the two clock muxes
+# Clock buffers on the scan clock's way from its port to the two clock muxes
 #
-# scan_clk enters on the south edge and reaches the two clock muxes inside the die. The
-# functional constraints hold it low, and the net reaches the clock tree stage unbuffered, so
-# that stage times shift mode over one bare wire of some 76 fF: in its estimate the core mux
-# switched 276 ps and the ring mux 400 ps after the port at FF, with a 420 ps slew at SS. The
-# ring tree's delay cells and the shift-mode hold repair were sized to those arrivals, and the
-# slew repair of a later stage then buffered the wire (two BUFx3 in the routed layout of
-# 5b3bb4d) and changed them (record Closure, Hold buffers by class).
-#
-# With scan_clock_repeaters at 1, a clock buffer stands at the port and every 100 um along a
-# trunk north to the nearer mux's row, and from there along an L-shaped way to a point beside
-# each mux. This runs after the tree is built, so that the muxes are where the tree builder left
-# them.
-#
-# At 0 the net is left as it is, and the layout is that of 5b3bb4d. It stays at 0 until a whole
-# sign-off has judged the layout that 1 gives (record Closure, Scan clock to the muxes).
+# The functional constraints hold scan_clk low, so its port net reaches the tree stage
+# unbuffered (76 fF), and that stage's shift-mode timing sees the muxes 276 and 400 ps after the
+# port at FF (record Closure, Scan clock to the muxes). At 1, a BUFx12 goes at the port, every
+# 100 um on a trunk north to the nearer mux's row, and on an L-shaped way to each mux. At 0 the
+# net stays as it is, and the layout is that of release 1.0.
 
 set scan_clock_repeaters 0
 
