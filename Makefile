@@ -47,6 +47,7 @@ epc_tile_TOP := epc_tile
 epc_tile_RTL := rtl/clock_gate.sv rtl/epc_lane_read.sv rtl/epc_lane.sv rtl/epc_tile.sv
 epc_tile_PARAMS :=
 epc_tile_SDC := constraints/epc_tile.sdc
+epc_tile_SHIFT_SDC := constraints/epc_tile_shift.sdc
 epc_tile_KEEP := ICG*
 epc_tile_CLOCKS := clk
 epc_tile_SCAN_ENABLE := scan_en

@@ -116,6 +116,9 @@ proc chain_of {head} {
 
 # Class of a timing end, or empty where the pin is no end
 proc end_class {kind name} {
+    if {$::design eq "epc_tile"} {
+        return [tile_end_class $kind $name]
+    }
     if {$kind eq "port"} {
         return [expr {[string match {scan_out\[*\]} $name] ? "scan out of tiles" : "other functional"}]
     }
@@ -151,6 +154,33 @@ proc end_class {kind name} {
         u_bank_*.wdata_q* - u_write_data.cmd_wdata* { return "scan, write data" }
         default { return "scan, other top flops" }
     }
+}
+
+# Classes of the tile's ends, by the register that a chain serves
+proc tile_end_class {kind name} {
+    if {$kind eq "port"} {
+        return [expr {[string match {scan_out\[*\]} $name] ? "scan out" : "other functional"}]
+    }
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin]} {
+        fail "pin name $name could not be parsed"
+    }
+    set cell [get_cells -quiet [list $inst_name]]
+    if {[llength $cell] != 1} {
+        fail "instance $inst_name not found"
+    }
+    if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        return ""
+    }
+    switch -glob -- $inst_name {
+        *.u_lane.instr* { set register "instruction registers" }
+        *.u_lane.net_store* - *.u_lane.g_net_group* { set register "net stores" }
+        *.u_lane.state_store* - *.u_lane.g_state_group* { set register "state stores" }
+        default { set register "other tile flops" }
+    }
+    if {$pin eq "SI"} {
+        return "scan, $register"
+    }
+    return [expr {$register eq "instruction registers" ? "instruction words" : "other functional"}]
 }
 
 # Hold slack at an end pin and the slack that it would have without the chain, in ps: the slack
@@ -274,9 +304,14 @@ dict for {class counts} $groups {
 }
 
 # Table, with the mode columns in the order given
-set order {"scan, crossbar schedule" "scan, block tables" "scan, write data" "scan, other top flops"
-    "scan into tiles" "scan out of tiles" "SRAM address" "SRAM write data" "SRAM controls"
-    "tile inputs" "other functional"}
+if {$design eq "epc_tile"} {
+    set order {"scan, instruction registers" "scan, net stores" "scan, state stores"
+        "scan, other tile flops" "scan out" "instruction words" "other functional"}
+} else {
+    set order {"scan, crossbar schedule" "scan, block tables" "scan, write data" "scan, other top flops"
+        "scan into tiles" "scan out of tiles" "SRAM address" "SRAM write data" "SRAM controls"
+        "tile inputs" "other functional"}
+}
 set header [format "%-24s %7s %7s %7s" class buffers chains ends]
 foreach mode $modes {
     append header [format " %9s %9s" "$mode" "bare"]
