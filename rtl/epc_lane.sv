@@ -14,8 +14,13 @@ module epc_lane (
     output logic        out_guard
 );
 
+    localparam int GROUP_BITS   = 4;
+    localparam int GROUP        = 1 << GROUP_BITS;
+    localparam int NET_GROUPS   = 128 / GROUP;
+    localparam int STATE_GROUPS = 64 / GROUP;
+
     logic         instr_clk;
-    logic         store_clk;
+    logic         output_clk;
     logic [63:0]  instr;
 
     logic [6:0]   src_a;
@@ -57,10 +62,16 @@ module epc_lane (
     logic         result;
 
     logic         recv_bit;
+    logic [6:0]   recv_address;
     logic [127:0] recv_hit;
     logic [127:0] result_hit;
     logic [63:0]  state_hit;
     logic [127:0] net_hold;
+
+    logic [NET_GROUPS-1:0]   net_write;
+    logic [STATE_GROUPS-1:0] state_write;
+    logic [NET_GROUPS-1:0]   net_clk;
+    logic [STATE_GROUPS-1:0] state_clk;
 
     // Load the instruction register on active steps
     clock_gate u_instr_gate (
@@ -165,14 +176,15 @@ module epc_lane (
     assign result     = operand_d ? table_c[1] : table_c[0];
 
     // Decode write addresses from the instruction register
-    assign recv_bit = recv_word[xsel];
+    assign recv_bit     = recv_word[xsel];
+    assign recv_address = {rxb, xsel};
 
     // Merge writes, own result over a received bit
     // Every select and the held value are ready early in the cycle, so the
     // result drives only the last AND-OR gate in front of each store bit.
     for (genvar i = 0; i < 128; i++) begin : g_net
         assign result_hit[i] = wr & (dst == i);
-        assign recv_hit[i]   = rx & recv_valid & ({rxb, xsel} == i);
+        assign recv_hit[i]   = rx & recv_valid & (recv_address == i);
         assign net_hold[i]   = recv_hit[i] ? recv_bit : net_store[i];
         assign net_next[i]   = (result & result_hit[i]) | (net_hold[i] & ~result_hit[i]);
     end
@@ -183,22 +195,62 @@ module epc_lane (
     end
 
     // Write back on executed steps
-    // This gate opens on exec, one cycle after the instruction gate. A single
-    // gate for both edges would replay or drop a step next to a skipped one.
-    clock_gate u_store_gate (
+    // The output gate opens on exec, one cycle after the instruction gate. A
+    // single gate for both edges would replay or drop a step next to a skipped one.
+    clock_gate u_output_gate (
         .clk         (clk),
         .enable      (exec),
         .test_enable (scan_en),
-        .gclk        (store_clk)
+        .gclk        (output_clk)
     );
 
-    always_ff @(posedge store_clk) begin
-        net_store   <= net_next;
-        state_store <= state_next;
-        out_bit     <= result;
-        out_xo      <= xo;
-        out_xsel    <= xsel;
-        out_guard   <= guard;
+    always_ff @(posedge output_clk) begin
+        out_bit   <= result;
+        out_xo    <= xo;
+        out_xsel  <= xsel;
+        out_guard <= guard;
+    end
+
+    // Clock only the store groups that an executed step writes
+    // A step writes at most one net address of each kind and one state
+    // address, and every other bit of a group loads its own value, so a
+    // closed group holds exactly what the write would have left.
+    for (genvar g = 0; g < NET_GROUPS; g++) begin : g_net_group
+        logic [GROUP-1:0] store_bits;
+
+        assign net_write[g] = exec & ((wr & (dst[6:GROUP_BITS] == g)) | (rx & recv_valid & (recv_address[6:GROUP_BITS] == g)));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (net_write[g]),
+            .test_enable (scan_en),
+            .gclk        (net_clk[g])
+        );
+
+        always_ff @(posedge net_clk[g]) begin
+            store_bits <= net_next[GROUP*g +: GROUP];
+        end
+
+        assign net_store[GROUP*g +: GROUP] = store_bits;
+    end
+
+    for (genvar g = 0; g < STATE_GROUPS; g++) begin : g_state_group
+        logic [GROUP-1:0] store_bits;
+
+        assign state_write[g] = exec & st & (dst[5:GROUP_BITS] == g);
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (state_write[g]),
+            .test_enable (scan_en),
+            .gclk        (state_clk[g])
+        );
+
+        always_ff @(posedge state_clk[g]) begin
+            store_bits <= state_next[GROUP*g +: GROUP];
+        end
+
+        assign state_store[GROUP*g +: GROUP] = store_bits;
     end
 
 endmodule
