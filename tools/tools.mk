@@ -5,8 +5,9 @@ PNR := laypnr -exit -no_splash -threads $(THREADS)
 SIM := poppy sim
 EQUIV := eqcheck
 
-# Skew bound of the tool's own tree builder, read by the cluster's clock tree stage
-CTS_TOOL_ARGS := -max_skew 40
+# Skew bound of the tool's own tree builder, read by the cluster's clock tree stage, which also
+# keeps the builder from copying the clock muxes and other gates of the clock network
+CTS_TOOL_ARGS := -max_skew 40 -no_gate_clones
 # Hold repair pads only the ends that miss the margin, read by the cluster's repair stages
 HOLD_TOOL_ARGS := -hold_missed_only
 
