@@ -27,10 +27,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Instruction words from the SRAM bank
-# 218 ps clock to output at TT, 10% for the typical-only view and 150 ps of wire
+# 218 ps clock to output at TT, 10% for the typical-only view and 150 ps of wire. The words
+# change no earlier than 196 ps after the bank's clock edge (the view's early derate), so the
+# hold budget takes 100 ps and leaves the rest to the spread between the bank's clock and the
+# tile's registers, which the cluster's own timing checks.
 set instruction_inputs [get_ports {instr_word[*]}]
 set_input_delay {*}$core -max 400 $instruction_inputs
-set_input_delay {*}$core -min 0 $instruction_inputs
+set_input_delay {*}$core -min 100 $instruction_inputs
 
 # Step control from the sequencer
 set step_inputs [get_ports {step_active run rst_n}]

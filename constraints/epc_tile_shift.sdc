@@ -28,5 +28,8 @@ set scan [at_mean_arrival scan_clk]
 # Every port gets 40% of the shift period, as at the cluster
 set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
+
+# The SRAMs shift on the same clock, and their words change no earlier than in functional mode
+set_input_delay {*}$scan -min 100 [get_ports {instr_word[*]}]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]

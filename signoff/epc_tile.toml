@@ -16,11 +16,20 @@ name = "shift"
 sdc = ["constraints/epc_tile_shift.sdc"]
 
 # Port budgets of the tile. The instruction words come from the SRAMs with 0.40 ns used outside,
-# the east edge splits the period with the spine, and shift gives every port 40% of its period.
+# and change no earlier than 0.10 ns after the clock, which the SRAM's clock to output (0.196 ns
+# at its early derate) gives in both modes. The east edge splits the period with the spine, and
+# shift gives every port 40% of its period.
 [[timing.port]]
 name = ["instr_word*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.1, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["instr_word*"]
+modes = ["shift"]
+input_ns = [0.1, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
