@@ -16,15 +16,16 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 
-# Size a core twice as wide as tall at 64% utilization
-set utilization 0.64
+# Keep the outline frozen with the RTL: the netlist of that time with its scan flops at 64%
+# utilization in a core twice as wide as tall, 2,480 sites by 248 rows (133.92 x 66.96 um)
 set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_height [expr {sqrt($cell_area / $utilization / 2.0)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round(2.0 * $rows * $row_height / $site_width))}]
-puts "floorplan: cells [format %.1f $cell_area] um2 with scan flops, core $sites sites x $rows rows"
+set rows 248
+set sites 2480
+set core_area [expr {$rows * $row_height * $sites * $site_width}]
+puts "floorplan: cells [format %.1f $cell_area] um2 with scan flops, core $sites sites x $rows rows,\
+    [format %.1f [expr {100 * $cell_area / $core_area}]]% utilized"
 
 # Keep four rows between core and die for the pins and the row ends
 set margin [expr {4 * $row_height}]
