@@ -4,9 +4,9 @@
 # unbuffered (76 fF), and that stage's shift-mode timing sees the muxes 276 and 400 ps after the
 # port at FF (record Closure, Scan clock to the muxes). At 1, a BUFx12 goes at the port, every
 # 100 um on a trunk north to the nearer mux's row, and on an L-shaped way to each mux. At 0 the
-# net stays as it is, and the layout is that of release 1.0.
+# net stays as it is, as in release 1.0.
 
-set scan_clock_repeaters 0
+set scan_clock_repeaters 1
 
 proc scan_clock_way {block start_net from to name} {
     set units [$block getDbUnitsPerMicron]

@@ -4,9 +4,9 @@ proc scan_is_flop {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
 
-# Buffers and inverters, which repairs put on the links in pairs
+# Buffers and inverters, which repairs put on the links in pairs, clock inverters among them
 proc scan_is_buffer {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc scan_centre {inst} {
