@@ -205,7 +205,7 @@ ci-checks: $(TILE)/eq_1_synth/result.txt .WAIT ci-early-tile \
     .WAIT $(TILE)/7_route.v .WAIT scan-sim-tile .WAIT $(TILE)/eq_7_route/result.txt \
     .WAIT ci-tile-views .WAIT $(CLUSTER)/1_synth.v .WAIT reset-xcheck \
     .WAIT $(CLUSTER)/eq_1_synth/result.txt .WAIT test-equivalence \
-    .WAIT test-checks .WAIT $(CLUSTER)/eq_4_place/result.txt \
+    .WAIT test-checks .WAIT test-scan-clock .WAIT $(CLUSTER)/eq_4_place/result.txt \
     .WAIT ci-flat-timing .WAIT ci-test-flat-timing .WAIT $(CLUSTER)/eq_$(CLUSTER_FINAL)/result.txt
 
 # GDS and pictures of both levels on one thread

@@ -51,3 +51,11 @@ equivalence-case: $(EQ_CASES)/$(EQ_CASE)/result.txt
 # The netlist is taken as it stands, so that the test starts no synthesis
 test-equivalence:
 	@MAKE="$(MAKE)" EQ_CASES=$(EQ_CASES) CLUSTER_NETLIST=$(CLUSTER)/1_synth.v scripts/test_equivalence.sh
+
+# Guard of the scan clock buffer script, on the placed cluster and on a broken copy of it
+SCAN_CLOCK_CASES := $(BUILD)/scan_clock
+
+.PHONY: test-scan-clock
+
+test-scan-clock: $(CHECK_CLUSTER)/4_place.odb
+	PNR="$(PNR)" CLUSTER_DB=$< SCAN_CLOCK_DIR=$(SCAN_CLOCK_CASES) scripts/test_scan_clock.sh
