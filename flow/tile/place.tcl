@@ -43,25 +43,6 @@ source flow/common/scan_stitch.tcl
 # Buffer the ports, then the nets over their limits, scan_en with its 6,400 loads among them
 estimate_parasitics -placement
 buffer_ports
-
-# Take the buffers off the instruction words again. Each bit loads one register below its pin,
-# and the SRAM that drives the pin drives that register as well as a buffer.
-set instruction_ports [get_ports {instr_word[*]}]
-set instruction_buffers {}
-foreach port $instruction_ports {
-    set net [[$block findBTerm [get_name $port]] getNet]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lappend instruction_buffers [$inst getName]
-        }
-    }
-}
-if {[llength $instruction_buffers] != [llength $instruction_ports]} {
-    error "place: [llength $instruction_buffers] port buffers on [llength $instruction_ports] instruction inputs"
-}
-remove_buffers [get_cells $instruction_buffers]
-puts "place: [llength $instruction_buffers] buffers taken off the instruction inputs"
 repair_design
 
 # Report the buffer tree that now drives scan_en
