@@ -84,9 +84,10 @@ both SDC files. These figures rest on it and are therefore estimates:
 - every arc of the cluster's SS and FF models and every slack of the cluster
   at SS and FF that passes an SRAM, among them the instruction read into the
   tiles,
-- the tile's ``instr_word`` budget of 0.40 ns, derived from the SRAM's typical
-  clock-to-output of 0.218 ns plus 10% and 0.15 ns of wire, against which the
-  tile signed off,
+- the tile's ``instr_word`` budgets, derived from the SRAM's typical
+  clock-to-output of 0.218 ns: the word arrives by 0.40 ns (plus 10% and
+  0.15 ns of wire) and changes no earlier than 0.10 ns after the clock (of the
+  0.196 ns at the early derate), against which the tile signs off,
 - the cluster's power and every current and IR drop below, which count 2.0 mW
   for each SRAM at full read rate, because the kit's SRAM carries no real power
   data.

@@ -182,8 +182,9 @@ new value in cycle k. Step s executes in cycle k = k_s.
    * - cycle k
      - Four operands are read and one bit of the table is selected.
    * - edge k + 1
-     - If ``exec`` is high (second lane clock gate), the net store, the state
-       store and the lane's output flops are written.
+     - If ``exec`` is high (second lane clock gate), the lane's output flops
+       are written, and so is each group of 16 store bits that the step
+       writes (store clock gates).
    * - cycle k + 1
      - Step s + 1 reads the result.
 
@@ -195,6 +196,19 @@ step 40 to 49 skipped, edge k_50 must block step 49's write-back and load
 instruction 50 at once. A single gate either lets the register reload the
 SRAM output, which still holds step 39 because no read was issued for the
 block, or loses step 50.
+
+The stores are clocked in groups of 16 bits, eight groups of the net store and
+four of the state store, each behind a clock gate of its own. A group's gate
+opens at edge k + 1 when ``exec`` is high and the step writes an address of
+the group: the result's ``dst`` with ``wr`` (net store) or ``st`` (state
+store), or the received bit's ``{rxb, xsel}`` with ``rx`` and a flagged
+word. Every other bit of an open group loads its own value, so a closed group
+holds exactly what a write of the whole store would have left. A step opens
+at most three of the twelve gates. With the sustained workload's mix (90% of
+steps write the net store, 25% receive and 15% write the state store) it opens
+about 1.3 of them on average, which is the reason for the groups: in release 1.0, where one gate
+clocked all 192 store bits on every executed step, the stores' flops took
+6.3 of the tile's 25.5 mW.
 
 Tile registers
 --------------
@@ -800,18 +814,25 @@ Partition budgets of the tile
      - Budget
      - Reason
    * - ``instr_word``
-     - arrives 0.40 ns after the clock
+     - arrives 0.40 ns after the clock at the latest, and changes no
+       earlier than 0.10 ns after it
      - SRAM clock-to-output 0.218 ns at TT, plus the 10% derate on a view
-       that is typical only (0.240 ns), plus up to 0.15 ns of wire
+       that is typical only (0.240 ns), plus up to 0.15 ns of wire; at
+       the early derate the SRAM holds its word for 0.196 ns, of which
+       0.10 ns is the tile's and the rest covers the spread between the
+       bank's clock and the tile's registers
    * - every east-edge port
      - 0.45 ns outside, 0.45 ns inside
      - a flop sits at both ends, so the period is split evenly
    * - every port in mode ``shift``
-     - 5.0 ns outside, 5.0 ns inside
-     - the scan period split evenly
+     - 4.0 ns outside
+     - 40% of the scan period, as at the cluster
 
 The inside of the tile therefore has 0.900 - 0.40 - 0.027 = 0.473 ns from
-``instr_word`` to the instruction registers, less their setup. The
+``instr_word`` to the instruction registers, less their setup. The hold
+budget holds in mode ``shift`` too, where the SRAMs run on the scan clock. In
+release 1.0 the words' hold budget was 0 ns, and the tile padded every one of
+the 1,536 paths with about two hold buffers (3,470 of its 3,692). The
 ``instr_word`` budget is an estimate, because it rests on the SRAM's
 typical-only view. The port budgets of the cluster are given in *Cluster
 interface*.
@@ -820,7 +841,8 @@ interface*.
 Clock trees
 -----------
 
-The tile has one tree from ``clk`` through its 24 lane clock gates. Its
+The tile has one tree from ``clk`` through its 336 lane clock gates, 14 in
+each lane (instruction register, output flops and twelve store groups). Its
 insertion delay, about 0.2 ns at SS, goes into the tile's timing views as the
 clock tree path, and the cluster's tree reaches each tile's ``clk`` pin that
 much ahead of the top's registers.
