@@ -96,8 +96,11 @@ def main():
     # Hold the sum to the run's own figure
     if args.report:
         import json
-        with open(args.report) as report:
-            figure = json.load(report)["figures"].get("power_mw")
+        try:
+            with open(args.report) as report:
+                figure = json.load(report)["figures"].get("power_mw")
+        except (OSError, ValueError, KeyError) as error:
+            sys.exit(f"FAIL: power classes: {args.report} could not be read ({error})")
         if figure is None:
             sys.exit(f"FAIL: power classes: {args.report} has no power_mw")
         if abs(figure - total) > 0.001 * figure:
