@@ -6,8 +6,10 @@ SIM := poppy sim
 EQUIV := eqcheck
 
 # Skew bound of the tool's own tree builder, read by the cluster's clock tree stage, which also
-# keeps the builder from copying the clock muxes and other gates of the clock network
-CTS_TOOL_ARGS := -max_skew 40 -no_gate_clones
+# keeps the builder from copying the clock muxes and other gates of the clock network. At 40 ps
+# the builder kept back 63 ps for routing (CTS-0911) and named about 74 ps as the bound that
+# leaves it room.
+CTS_TOOL_ARGS := -max_skew 75 -no_gate_clones
 # Hold repair pads only the ends that miss the margin, read by the cluster's repair stages
 HOLD_TOOL_ARGS := -hold_missed_only
 
