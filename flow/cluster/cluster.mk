@@ -37,7 +37,7 @@ $(eval $(call layout_stage,epc_cluster,3_pdn,flow/cluster/pdn.tcl,2_floorplan.od
 $(eval $(call layout_stage,epc_cluster,4_place,flow/cluster/place.tcl,3_pdn.odb,$(CLUSTER_COMMON) flow/cluster/scan_chains.tcl))
 
 CLUSTER_REPORTS := $(REPORT_SCRIPT) flow/cluster/macro_report.tcl
-$(eval $(call layout_stage,epc_cluster,5_cts,flow/cluster/cts.tcl,4_place.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(epc_cluster_SHIFT_SDC) flow/cluster/scan_order.tcl flow/cluster/scan_clock.tcl))
+$(eval $(call layout_stage,epc_cluster,5_cts,flow/cluster/cts.tcl,4_place.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(epc_cluster_SHIFT_SDC) flow/cluster/scan_order.tcl flow/cluster/scan_clock.tcl flow/cluster/clock_balance.tcl))
 $(eval $(call layout_stage,epc_cluster,6_grt,flow/cluster/global_route.tcl,5_cts.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS)))
 $(eval $(call layout_stage,epc_cluster,7_route,flow/cluster/route.tcl,6_grt.odb,$(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(ROUTE_SCRIPT)))
 # Hold ECO on the routed database, which reads the routed layout's extraction

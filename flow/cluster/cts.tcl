@@ -4,9 +4,10 @@ source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/cluster/macro_report.tcl
 
-# Estimate clock wires on M5, where the trunks run; signals stay on M2 to M7 below the supply layers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
+# Clock trunks on M6 and M7, whose 12 ohm/um against M5's 19 took 85 ps off the tree's mean
+# latency at this stage in a trial; signals stay on M2 to M7 below the supply layers
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -layer M6
 
 # Put a buffer of its own in front of each SRAM clock pin, beside the pin. The tree builder times
 # macro pins apart from the registers, and clocked the SRAMs up to 90 ps after the flops that
@@ -39,8 +40,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 puts "cts: $index SRAM clock pins behind buffers of their own"
 set_dont_touch [get_cells $sram_buffers]
 
-# Build one tree behind each clock mux, skew bounded to 40 ps (CTS_TOOL_ARGS). Unbounded, the
-# builder spent 604 ps of skew on timing and the port registers missed their 45 ps budgets.
+# Build one tree behind each clock mux, skew bounded to 75 ps (CTS_TOOL_ARGS). Unbounded, the
+# builder spent 604 ps of skew on timing and the port registers missed their 45 ps budgets; at
+# 40 ps it kept back 63 ps for routing and had no room left, and padded every branch deep.
 set skew_bound [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {*}$skew_bound
@@ -248,6 +250,9 @@ dict for {index name} $sram_cells {
 }
 puts [format "cts: %d SRAM clocks moved up, by %d levels in all; SRAM inputs hold %.1f ps, setup %.1f ps" \
     [dict size $sram_levels] [tcl::mathop::+ 0 {*}[dict values $sram_levels]] $sram_hold $sram_setup]
+
+# Pull the late branches of the core tree up, once the SRAM clocks have moved
+source flow/cluster/clock_balance.tcl
 report_macros 5_cts_before_repair
 
 # Repair setup, then hold at both corners. The SRAM inputs need hold buffers at every corner,

@@ -34,7 +34,7 @@ proc net_signatures {block} {
     return $signatures
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 remove_fillers
 set before [net_signatures $block]
 global_route -start_incremental

@@ -6,8 +6,8 @@ source flow/cluster/macro_report.tcl
 set reports $::env(BLOCK_DIR)/reports
 set_propagated_clock [all_clocks]
 
-# Signals on M2 to M7, clock trunks on M4 to M7; M8 and M9 carry the supply alone
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals on M2 to M7, clock trunks on M6 and M7; M8 and M9 carry the supply alone
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.2
 
 # Route, and stop on any overflow

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # Route on the guides that the global route left in the database. A route with violations goes
 # on to fill and extraction, so that sign-off can show where they lie.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set violations [route_in_detail $reports/7_route_drc.rpt M7]
 
 # Fill, write, extract and time the routed cluster
