@@ -187,7 +187,7 @@ proc balance_chain {pin prefix count} {
         set cell [odb::dbInst_create $block $master "${prefix}_$index"]
         $cell setLocation {*}$location
         $cell setPlacementStatus PLACED
-        set next [odb::dbNet_create $block "${prefix}_$index"]
+        set next [odb::dbNet_create $block "${prefix}_net_$index"]
         $next setSigType CLOCK
         $pin disconnect
         [$cell findITerm A] connect $net
