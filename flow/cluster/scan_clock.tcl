@@ -31,7 +31,7 @@ proc scan_clock_way {block start_net from to name} {
         $buffer setLocation {*}$place
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_$index]
+        set net [odb::dbNet_create $block ${name}_net_$index]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         incr index
