@@ -853,6 +853,14 @@ SRAM behind a buffer of its own beside its pin, so that it is balanced with
 the registers like a clock gate's branch. The ring tree reaches the ring
 node's registers and the ring side of the bridge.
 
+The core tree's trunks run on M6 and M7, whose resistance per micron is about
+two thirds of M5's. Once the tree is built, its ends are balanced against the
+median arrival at the top's registers. A branch more than 15 ps late is fed
+from one level higher up the tree, a branch more than 15 ps early gets delay
+cells in front of it, and each tile's clock pin gets delay cells that bring
+its registers' mean arrival, the pin's arrival plus the insertion delay of the
+tile's view, to the median.
+
 In mode ``shift`` both muxes pass ``scan_clk``, and the scan chains and the
 bridge's paths run between the two trees. A chain of delay cells between the
 ring clock mux and the ring tree therefore makes the ring registers' mean
