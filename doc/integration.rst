@@ -24,11 +24,12 @@ Hand-off set
 ``build/handoff/epc_cluster`` and ``build/handoff/epc_tile``, with a
 ``SHA256SUMS`` file of digests in each. The cluster's files come from its last
 stage, the hold ECO on the routed layout (``8_eco``), and the tile's from its
-routed layout (``7_route``). Built on the current commit, the cluster's set is
-the layout of 5b3bb4d, with its chains stitched again in clock tree order and
-a 12 ps hold margin in the ECO, which a fresh clone of 1e585fd rebuilt byte for
-byte. The tile's set is the layout of af7fc8d, whose flow has not changed
-since. The timing models and the link figures below were read from the views
+routed layout (``7_route``). Built on ffd649c, the cluster's set is the
+layout of 5b3bb4d, with its chains stitched again in clock tree order and a
+12 ps hold margin in the ECO, which a fresh clone of 1e585fd rebuilt byte for
+byte, and the tile's set is the layout of af7fc8d. Later commits build the
+layouts of release 1.1 (README, Release 1.1), which are not yet signed off;
+these notes describe the 1.0 set until that release. The timing models and the link figures below were read from the views
 that ``make handoff`` wrote in a fresh clone of ffd649c on 2026-12-22, whose
 layouts were byte for byte those of the release run (record *Release run*).
 
@@ -86,8 +87,9 @@ both SDC files. These figures rest on it and are therefore estimates:
   tiles,
 - the tile's ``instr_word`` budgets, derived from the SRAM's typical
   clock-to-output of 0.218 ns: the word arrives by 0.40 ns (plus 10% and
-  0.15 ns of wire) and changes no earlier than 0.10 ns after the clock (of the
-  0.196 ns at the early derate), against which the tile signs off,
+  0.15 ns of wire), and from release 1.1 on it changes no earlier than
+  0.10 ns after the clock (of the 0.196 ns at the early derate; 0 ns in 1.0),
+  against which the tile signs off,
 - the cluster's power and every current and IR drop below, which count 2.0 mW
   for each SRAM at full read rate, because the kit's SRAM carries no real power
   data.
