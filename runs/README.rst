@@ -490,6 +490,46 @@ and ``closure.rst`` explain.
      - 0
      - 10,798
      - Release run
+   * - 8706f49
+     - tile
+     - routed, store clock gates, hold budget 0.10 ns, no port buffers on the instruction inputs; whole sign-off stopped after electrical failed (port buffers), so the measure was dropped
+     - +55.0
+     - 0
+     - +5.3
+     - n/a
+     - 0
+     - 6,110
+     - Power and area recovery
+   * - 20d8b79
+     - tile
+     - whole sign-off: 27 passed, record failed on the 1.0 figures; 16.86 mW, 43,290 cells, 281 hold buffers (sign-off slacks)
+     - +93.9
+     - 0
+     - +3.7
+     - n/a
+     - 0
+     - 6,230
+     - Power and area recovery
+   * - 20d8b79
+     - cluster
+     - to the hold ECO with the tree as in 1.0: flat skew 143.2 ps, insertion 689.3 ps; 1,524 hold buffers
+     - +33.1
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 10,789
+     - Power and area recovery
+   * - 084429e
+     - cluster
+     - to the hold ECO, trunks on M6 and M7 and balanced ends: flat skew 61.6 ps, insertion 615.2 ps, 60,164 cells, 1,430 hold buffers (flow slacks)
+     - +37.7
+     - 0
+     - +12.0
+     - n/a
+     - 0
+     - 10,771
+     - Power and area recovery
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
