@@ -190,6 +190,12 @@ next attempt; it has not been run.
 Own checks on 084429e
 ---------------------
 
+.. image:: epc_cluster_084429e.png
+   :alt: Routed cluster of 084429e, drawn by OpenROAD from its final DEF
+
+.. image:: epc_tile_084429e.png
+   :alt: Routed tile of 084429e, drawn by OpenROAD from its DEF
+
 On the build of 084429e: ``make flat-timing`` passed 6 of 6 runs (func SS:
 setup +80.6 ps, hold +22.0 ps, skew 61.6 ps, insertion 615.2 ps; FF: hold
 +5.9 ps, skew 51.7 ps), and so did the scan shift through the tile's 8 and
