@@ -218,7 +218,12 @@ What was not run
 
 - The release run of 1.1 (``make signoff`` from a fresh clone of the release
   commit), and with it the IR sum of ``make ir-maps`` and the record check.
-- The cluster's DRC and mutants on the 1.1 layout.
+- The cluster's DRC and mutants on the 1.1 layout. A cluster run of the other
+  checks on 084429e (``--only``, 12 cores, from 05:52) had passed lock,
+  design, size, structure, equiv, rtl, bench, coverage, gatesim, lvs and grid
+  by 07:36, and had not yet reported slack, power, ir, clocks, electrical,
+  routing, crossings and the rest; the cluster's power, sign-off slacks and
+  IR drop of 1.1 are therefore not known yet.
 - CI on an otherwise idle machine: the machine ran layouts or sign-off runs
   throughout the session.
 - Ordering the tile's chains by clock branch, since its hold buffers (281)
