@@ -197,18 +197,20 @@ instruction 50 at once. A single gate either lets the register reload the
 SRAM output, which still holds step 39 because no read was issued for the
 block, or loses step 50.
 
-The stores are clocked in groups of 16 bits, eight groups of the net store and
-four of the state store, each behind a clock gate of its own. A group's gate
+The stores are clocked in groups of 32 bits, four groups of the net store and
+two of the state store, each behind a clock gate of its own. A group's gate
 opens at edge k + 1 when ``exec`` is high and the step writes an address of
 the group: the result's ``dst`` with ``wr`` (net store) or ``st`` (state
 store), or the received bit's ``{rxb, xsel}`` with ``rx`` and a flagged
 word. Every other bit of an open group loads its own value, so a closed group
 holds exactly what a write of the whole store would have left. A step opens
-at most three of the twelve gates. With the sustained workload's mix (90% of
+at most three of the six gates. With the sustained workload's mix (90% of
 steps write the net store, 25% receive and 15% write the state store) it opens
 about 1.3 of them on average, which is the reason for the groups: in release 1.0, where one gate
 clocked all 192 store bits on every executed step, the stores' flops took
-6.3 of the tile's 25.5 mW.
+6.3 of the tile's 25.5 mW. Groups of 16 bits clocked fewer flops, but their
+gates and enables took the tile's placed cells over the floorplan's
+utilization band in the outline frozen at release 1.0.
 
 Tile registers
 --------------
@@ -841,8 +843,8 @@ interface*.
 Clock trees
 -----------
 
-The tile has one tree from ``clk`` through its 336 lane clock gates, 14 in
-each lane (instruction register, output flops and twelve store groups). Its
+The tile has one tree from ``clk`` through its 192 lane clock gates, 8 in
+each lane (instruction register, output flops and six store groups). Its
 insertion delay, about 0.2 ns at SS, goes into the tile's timing views as the
 clock tree path, and the cluster's tree reaches each tile's ``clk`` pin that
 much ahead of the top's registers.

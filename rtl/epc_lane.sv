@@ -14,7 +14,7 @@ module epc_lane (
     output logic        out_guard
 );
 
-    localparam int GROUP_BITS   = 4;
+    localparam int GROUP_BITS   = 5;
     localparam int GROUP        = 1 << GROUP_BITS;
     localparam int NET_GROUPS   = 128 / GROUP;
     localparam int STATE_GROUPS = 64 / GROUP;
