@@ -1,7 +1,8 @@
 # Synthesis of one level
 
 # Read the arguments
-set arguments [dict create -params {} -lefs {} -dont_use {} -keep_cells {} -threads 1 -slvt_share 0.32]
+set arguments [dict create -params {} -lefs {} -dont_use {} -keep_cells {} -threads 1 -slvt_share 0.32 \
+    -effort medium]
 foreach {key value} $argv {
     dict set arguments $key $value
 }
@@ -55,7 +56,7 @@ foreach pattern [dict get $arguments -keep_cells] {
     }
 }
 
-synthesize -stages $out/1_synth.stages
+synthesize -effort [dict get $arguments -effort] -stages $out/1_synth.stages
 
 # Results
 write_netlist $out/1_synth.v

@@ -10,6 +10,11 @@ EQUIV := eqcheck
 # the builder kept back 63 ps for routing (CTS-0911) and named about 74 ps as the bound that
 # leaves it room.
 CTS_TOOL_ARGS := -max_skew 75 -no_gate_clones
+# The tile is synthesized at high effort. With the store's clock gates, its netlist at the default
+# effort placed at 69.2% of the core frozen at release 1.0 in groups of 16 bits and at 68.0% in
+# groups of 32, over the floorplan's band of 60 to 68%; at high effort the netlist of groups of 32
+# has 5,227 um2 of cells against 5,353 and placed at 66.6% (trial layouts).
+epc_tile_SYNTH_EFFORT := high
 # Hold repair pads only the ends that miss the margin, read by the cluster's repair stages
 HOLD_TOOL_ARGS := -hold_missed_only
 
@@ -31,13 +36,14 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
 endef
 
-# Synthesis of one level: $(1) is the level, with $(1)_TOP, _RTL, _PARAMS, _SDC and _KEEP set
+# Synthesis of one level: $(1) is the level, with $(1)_TOP, _RTL, _PARAMS, _SDC and _KEEP set, and
+# _SYNTH_EFFORT where the level is built at another effort than medium
 define synthesis
 $(1)_SYNTH_WORDS := -top $($(1)_TOP) -rtl "$($(1)_RTL)" -params "$($(1)_PARAMS)" \
     -libs "$(LIBS_SS) $($(1)_MACRO_LIBS_SS)" -lefs "$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
     -sdc $($(1)_SDC) -dont_use "$(SYNTH_DONT_USE)" -keep_cells "$($(1)_KEEP)" \
     -tie_high "$(TIE_HIGH)" -tie_low "$(TIE_LOW)" -port_buffer $(PORT_BUFFER) \
-    -slvt_share $(SLVT_SHARE) -threads $(THREADS) -out $(BUILD)/$(1)
+    -slvt_share $(SLVT_SHARE) -effort $(or $($(1)_SYNTH_EFFORT),medium) -threads $(THREADS) -out $(BUILD)/$(1)
 
 $(call content_stamp,$(BUILD)/$(1)/stamps/1_synth,tools/synth.tcl $($(1)_RTL) $($(1)_SDC) $(LIBS_SS) $($(1)_MACRO_LIBS_SS),$$($(1)_SYNTH_WORDS))
 
