@@ -1,12 +1,13 @@
 # Core tree balanced at its ends
 
-# The tree builder balances the clock gates' branches against the free ones coarsely, and the
-# SRAM clocks' moves load its upper nets afterwards. In trial layouts the schedule table's rows
-# and a bank strip reached their flops 90 to 100 ps after the median of the top's registers, and
-# the tiles' registers came 40 to 90 ps before it, which set the cluster's skew. Three steps
-# follow, each against the median of the top's registers:
+# The tree builder balances the clock gates' branches against the free ones coarsely. In trial
+# layouts the schedule table's rows and a bank strip reached their flops 90 to 100 ps after the
+# median of the top's registers, and the tiles' registers came 40 to 90 ps before it, which set
+# the cluster's skew. The clock tree stage sources this before it sets the SRAM clocks. Three
+# steps follow, each against the median of the top's registers:
 # - branches late by more than balance_window are fed from one level higher up the tree, past a
-#   buffer of the tree, a move being taken back where it leaves the branch no earlier or early;
+#   buffer of the tree, a move being taken back where it leaves the branch no earlier or early,
+#   and a whole round where its moves, loading the upper nets, made the latest register later;
 # - branches early by more than balance_window get a chain of delay cells in front of their head;
 # - each tile's clock pin gets a chain that brings its registers' mean to the median.
 
@@ -117,12 +118,14 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         lappend moved $name $net $mean
     }
     if {[llength $moved] == 0} break
+    set latest [tcl::mathfunc::max {*}$balance_all]
     balance_arrivals
     set undone 0
+    set kept {}
     foreach {name net mean} $moved {
         set after [dict get $balance_means $name]
         if {$after < $mean && $after >= $median - $balance_window} {
-            incr balance_moves
+            lappend kept $name $net
             continue
         }
         set input [balance_input [$balance_block findInst $name]]
@@ -132,8 +135,23 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
     balance_find_branches
     balance_arrivals
+    # A round whose moves loaded the upper nets so that the latest register came later is taken
+    # back as a whole, and the balancing ends
+    if {[tcl::mathfunc::max {*}$balance_all] > $latest + 1.0} {
+        puts [format "clock_balance: round %d taken back, its %d moves made the latest register %.1f ps against %.1f ps" \
+            $round [expr {[llength $kept] / 2}] [tcl::mathfunc::max {*}$balance_all] $latest]
+        foreach {name net} $kept {
+            set input [balance_input [$balance_block findInst $name]]
+            $input disconnect
+            $input connect $net
+        }
+        balance_find_branches
+        balance_arrivals
+        break
+    }
+    incr balance_moves [expr {[llength $kept] / 2}]
     puts [format "clock_balance: round %d, %d branches moved up, %d taken back, latest register %.1f ps, median %.1f ps" \
-        $round [expr {[llength $moved] / 3 - $undone}] $undone [tcl::mathfunc::max {*}$balance_all] \
+        $round [expr {[llength $kept] / 2}] $undone [tcl::mathfunc::max {*}$balance_all] \
         [balance_median $balance_all]]
 }
 

@@ -184,11 +184,21 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 
+# Balance the core tree's ends and the tiles' clock pins first, so that the SRAM clocks below
+# are set against the registers' and the tiles' final arrivals
+source flow/cluster/clock_balance.tcl
+
 # Clock the SRAMs ahead of the registers that feed them. The SRAM's view holds its inputs for
 # 50 ps at every corner, more than a register's clock to output at FF, so a balanced SRAM clock
-# left its inputs about 30 ps short of hold. Each round moves the input of an SRAM's clock buffer
-# one level up the tree where the SRAM's inputs miss the hold target, and takes the move back
-# where their setup slack falls below the floor; they had over 200 ps at placement.
+# left its inputs about 30 ps short of hold. Each round moves an SRAM's clock one level up the tree
+# where the SRAM's inputs miss the hold target, and takes the move back where their setup slack
+# falls below the floor (they had over 200 ps at placement) or the hold slack at its outputs'
+# loads below another.
+# A move does not join the SRAM's buffer to the upper net itself: its wire to the SRAM, up to a
+# few hundred microns, then loaded the tree's upper stages, which slowed them by 75 to 115 ps and
+# made the registers below them, the crossbar's schedule rows among them, 120 ps late. It joins a
+# tap buffer beside the upper net's driver instead, one for each tree buffer, which drives the
+# wires to the SRAMs moved there.
 proc sram_input_slacks {name} {
     set hold 1e9
     set setup 1e9
@@ -203,11 +213,63 @@ proc sram_input_slacks {name} {
     }
     list $hold $setup
 }
+
+# Worst hold slack at the loads of an SRAM's outputs, the tiles' instruction pins: the SRAM's
+# typical-only view keeps its clock to output at the slow corner, where the tile's view holds its
+# pins about 200 ps, so an SRAM clocked far ahead of its tile misses hold there
+proc sram_output_hold {name} {
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells [list $name]] -filter "direction == output"] {
+        set value [get_property $pin slack_min]
+        if {[string is double -strict $value] && $value < $hold} {
+            set hold $value
+        }
+    }
+    return $hold
+}
+set sram_output_floor 10
+
+# The tree buffer above a net: its driver, or for a tap's net the buffer beside which the tap stands
+proc sram_tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set cell [$driver getInst]
+    if {[string match sram_clock_tap_* [$cell getName]]} {
+        set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![string match clkbuf_* [$cell getName]]} {
+        return NULL
+    }
+    return $cell
+}
+
+# The tap's net beside a tree buffer, made on first use
+set sram_tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_taps {}
+proc sram_tap_net {cell} {
+    set name [$cell getName]
+    if {[dict exists $::sram_taps $name]} {
+        return [[[$::block findInst [dict get $::sram_taps $name]] findITerm Y] getNet]
+    }
+    set index [dict size $::sram_taps]
+    set tap [odb::dbInst_create $::block $::sram_tap_master sram_clock_tap_$index]
+    set net [odb::dbNet_create $::block sram_clock_tap_net_$index]
+    $net setSigType CLOCK
+    [$tap findITerm A] connect [[$cell findITerm A] getNet]
+    [$tap findITerm Y] connect $net
+    $tap setLocation {*}[$cell getLocation]
+    $tap setPlacementStatus PLACED
+    dict set ::sram_taps $name sram_clock_tap_$index
+    return $net
+}
+
 set sram_hold_target 15
 set sram_setup_floor 80
 set sram_fixed {}
 set sram_levels {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set moved {}
     dict for {index name} $sram_cells {
@@ -215,20 +277,22 @@ for {set round 1} {$round <= 4} {incr round} {
         if {[lindex [sram_input_slacks $name] 0] >= $sram_hold_target} continue
         set input [[$block findInst sram_clock_buffer_$index] findITerm A]
         set net [$input getNet]
-        set parent [[$net getFirstOutput] getInst]
-        if {![string match clkbuf_* [$parent getName]]} {
+        set parent [sram_tree_parent $net]
+        if {$parent eq "NULL"} {
             dict set sram_fixed $index 1
             continue
         }
         $input disconnect
-        $input connect [[$parent findITerm A] getNet]
+        $input connect [sram_tap_net $parent]
         lappend moved $index $net
     }
     if {[llength $moved] == 0} break
     estimate_parasitics -placement
     set undone 0
     foreach {index net} $moved {
-        if {[lindex [sram_input_slacks [dict get $sram_cells $index]] 1] < $sram_setup_floor} {
+        set name [dict get $sram_cells $index]
+        if {[lindex [sram_input_slacks $name] 1] < $sram_setup_floor
+                || [sram_output_hold $name] < $sram_output_floor} {
             set input [[$block findInst sram_clock_buffer_$index] findITerm A]
             $input disconnect
             $input connect $net
@@ -240,19 +304,36 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     puts "cts: SRAM clocks, round $round: [expr {[llength $moved] / 2 - $undone}] moved up a level, $undone taken back"
 }
+
+# Remove the taps that the moves taken back left without a load
+set sram_taps_used 0
+dict for {name tap} $sram_taps {
+    set cell [$block findInst $tap]
+    set net [[$cell findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 1} {
+        incr sram_taps_used
+        continue
+    }
+    foreach iterm [$cell getITerms] {
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+}
+puts "cts: $sram_taps_used tap buffers drive the SRAM clocks that moved"
 estimate_parasitics -placement
 set sram_hold 1e9
 set sram_setup 1e9
+set sram_output 1e9
 dict for {index name} $sram_cells {
     lassign [sram_input_slacks $name] hold setup
     set sram_hold [expr {min($sram_hold, $hold)}]
     set sram_setup [expr {min($sram_setup, $setup)}]
+    set sram_output [expr {min($sram_output, [sram_output_hold $name])}]
 }
-puts [format "cts: %d SRAM clocks moved up, by %d levels in all; SRAM inputs hold %.1f ps, setup %.1f ps" \
-    [dict size $sram_levels] [tcl::mathop::+ 0 {*}[dict values $sram_levels]] $sram_hold $sram_setup]
+puts [format "cts: %d SRAM clocks moved up, by %d levels in all; SRAM inputs hold %.1f ps, setup %.1f ps; outputs hold %.1f ps" \
+    [dict size $sram_levels] [tcl::mathop::+ 0 {*}[dict values $sram_levels]] $sram_hold $sram_setup $sram_output]
 
-# Pull the late branches of the core tree up, once the SRAM clocks have moved
-source flow/cluster/clock_balance.tcl
 report_macros 5_cts_before_repair
 
 # Repair setup, then hold at both corners. The SRAM inputs need hold buffers at every corner,
