@@ -863,6 +863,14 @@ cells in front of it, and each tile's clock pin gets delay cells that bring
 its registers' mean arrival, the pin's arrival plus the insertion delay of the
 tile's view, to the median.
 
+The SRAM clocks are set after that balance. An SRAM whose inputs have less
+than 15 ps of hold slack (its view holds them 50 ps) is clocked one level
+higher up the tree, round by round, through a tap buffer beside that level's
+tree buffer, which drives the wires to the SRAMs moved there; the upper nets
+keep their loads. A move is taken back where the SRAM's inputs fall below 80
+ps of setup slack or the tiles' instruction pins that its outputs reach below
+10 ps of hold slack, at either corner.
+
 In mode ``shift`` both muxes pass ``scan_clk``, and the scan chains and the
 bridge's paths run between the two trees. A chain of delay cells between the
 ring clock mux and the ring tree therefore makes the ring registers' mean
