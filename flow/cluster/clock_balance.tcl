@@ -9,9 +9,12 @@
 #   buffer of the tree, a move being taken back where it leaves the branch no earlier or early,
 #   and a whole round where its moves, loading the upper nets, made the latest register later;
 # - branches early by more than balance_window get a chain of delay cells in front of their head;
-# - each tile's clock pin gets a chain that brings its registers' mean to the median.
+# - each tile's clock pin gets a chain that brings its registers' mean to the median, with one
+#   buffer of a size chosen from balance_trim_cells between the chain and the pin where that
+#   comes nearer.
 
 set balance_window 15
+set balance_trim_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set balance_rounds 4
 
 proc balance_is_tree_buffer {inst} {
@@ -176,7 +179,7 @@ puts [format "clock_balance: %d branches moved up, %d buffers left unloaded remo
     $balance_median_before [balance_median $balance_all]]
 
 # Chain of delay cells in front of a clock pin, named after prefix, taken out again first
-proc balance_chain {pin prefix count} {
+proc balance_chain {pin prefix count {cell_master BUFx4_ASAP7_75t_L}} {
     set block $::balance_block
     foreach inst [$block getInsts] {
         if {[string match "${prefix}_*" [$inst getName]]} {
@@ -199,7 +202,7 @@ proc balance_chain {pin prefix count} {
     } else {
         set location [[balance_driver [$pin getNet]] getLocation]
     }
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $cell_master]
     for {set index 0} {$index < $count} {incr index} {
         set net [$pin getNet]
         set cell [odb::dbInst_create $block $master "${prefix}_$index"]
@@ -306,8 +309,27 @@ foreach tile [lsort $balance_tiles] {
     }
     balance_tile_chain $tile 1
     set step [expr {[balance_tile_arrival $tile] - $before}]
-    set count [expr {$step > 0 ? round(($median - $before) / $step) : 0}]
+    set count [expr {$step > 0 ? int(floor(($median - $before) / $step)) : 0}]
     balance_tile_chain $tile $count
-    puts [format "clock_balance: %s registers at %.1f ps, median %.1f ps, %d delay cells of %.1f ps, now %.1f ps" \
-        $tile $before $median $count $step [balance_tile_arrival $tile]]
+    # Then the one buffer in front of the pin, or none, that brings the tile nearest the median: a
+    # chain of whole steps of some 26 ps left the tiles up to 23 ps apart, and the flat skew counts
+    # the tile that lies furthest out
+    set pin [[$::balance_block findInst $tile] findITerm clk]
+    set best_trim none
+    set best_gap [expr {abs($median - [balance_tile_arrival $tile])}]
+    foreach master $::balance_trim_cells {
+        balance_chain $pin "tile_clock_trim_$tile" 1 $master
+        set gap [expr {abs($median - [balance_tile_arrival $tile])}]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            set best_trim $master
+        }
+    }
+    if {$best_trim eq "none"} {
+        balance_chain $pin "tile_clock_trim_$tile" 0
+    } else {
+        balance_chain $pin "tile_clock_trim_$tile" 1 $best_trim
+    }
+    puts [format "clock_balance: %s registers at %.1f ps, median %.1f ps, %d delay cells of %.1f ps and trim %s, now %.1f ps" \
+        $tile $before $median $count $step $best_trim [balance_tile_arrival $tile]]
 }
