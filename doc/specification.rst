@@ -861,7 +861,8 @@ median arrival at the top's registers. A branch more than 15 ps late is fed
 from one level higher up the tree, a branch more than 15 ps early gets delay
 cells in front of it, and each tile's clock pin gets delay cells that bring
 its registers' mean arrival, the pin's arrival plus the insertion delay of the
-tile's view, to the median.
+tile's view, to the median: the whole delay cells that stay under it, then
+the one buffer of four sizes, or none, that comes nearest.
 
 The SRAM clocks are set after that balance. An SRAM whose inputs have less
 than 15 ps of hold slack (its view holds them 50 ps) is clocked one level
