@@ -530,6 +530,26 @@ and ``closure.rst`` explain.
      - 0
      - 10,771
      - Power and area recovery
+   * - 0e3e53e
+     - tile
+     - routed, stores in groups of 32 bits, synthesis at high effort: 66.64% placed, 39,950 cells, 434 hold buffers, 17.60 mW, sign-off setup +51.1 ps, hold +5.7 ps (flow slacks)
+     - +40.5
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 6,077
+     - Power and area recovery
+   * - cc11370
+     - cluster
+     - to the hold ECO, SRAM clocks through taps after the balance, tiles trimmed: flat skew 65.8 ps, insertion 567.6 ps, 59,638 cells, 1,229 hold buffers; sign-off setup +34.5 ps, hold +7.3 ps, 243.8 mW (flow slacks); built again by CI on 71e670c, byte for byte
+     - +40.9
+     - 0
+     - +12.0
+     - n/a
+     - 0
+     - 10,722
+     - Power and area recovery
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy

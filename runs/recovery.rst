@@ -213,18 +213,205 @@ tile's placement: net stores in groups of 32 bits gave 68.03%, and with one
 gate for the whole state store 68.14% (the placement's repairs moved more than
 the RTL saved). The row stands in ``signoff/pending``.
 
+Second round: the tile's utilization and the cluster's tree
+----------------------------------------------------------
+
+CI on dd1b872 failed in the tile's floorplan check on the real design
+(69.24%, as above), after 3,524 s. The tile's placement log showed the
+cause of most of the gap to 1.0: in 1.0 the setup repair at placement
+resized 3,402 cells, 2,328 of them down, since some ends fell short of the
+slack that it keeps in hand; with the clock gates the tile met that slack at
+once, and nothing was sized down. Trial layouts of the tile (the floorplan
+check's figure, taps included; setup of the routed flow at SS):
+
+=============================================  ===========  ==========  ==========
+Tile trial (store groups, synthesis effort)    Synthesized  Placed      Setup, ps
+=============================================  ===========  ==========  ==========
+16 bits, medium (084429e)                      5,434.5 um2  69.24%      +80.6
+16 bits, medium, slack spent on area           5,434.5      68.95%      +39.4
+32 bits, medium, slack spent on area           5,352.7      68.01%      +32.9
+16 bits, high                                  n/a          68.09%      +54.3
+16 bits, high, slack spent on area             n/a          68.15%      +26.4
+32 bits, high, slack spent on area             5,227.0      66.73%      +28.1
+32 bits, high (cb68e16, 0e3e53e)               5,227.0      66.64%      +40.5
+=============================================  ===========  ==========  ==========
+
+("Slack spent on area" is the placer's and repair's setting that gives slack
+beyond the target to area and power; at high effort it gained nothing.) The
+stores are now clocked in six groups of 32 bits (cb68e16, an RTL change whose
+reason is the floorplan check's report), and the tile is synthesized at high
+effort (0e3e53e). The locked testbench passes unchanged on that RTL
+(``signoff run --only lock,design,bench`` on the tile, ``--only bench`` on the
+cluster). On the trial layout of those commits, ``signoff run --only
+power,slack`` on the tile::
+
+    PASS  slack        30 of 30 items passed, 546 s
+    PASS  power        3 of 3 items passed, 2763 s
+    figures: power_mw=17.597 period_ns=0.9 setup_slack_ns=0.051074 hold_slack_ns=0.005675
+
+==============================  ==================  ==================  ==================
+Tile class                      1.0 cells, mW       20d8b79 cells, mW   0e3e53e cells, mW
+==============================  ==================  ==================  ==================
+Logic                           32,404   5.12       33,097   5.52       29,598   5.22
+Instruction register flops      1,536    4.35       1,536    4.28       1,536    4.36
+Net store flops                 3,072    4.17       3,072    0.64       3,072    1.20
+State store flops               1,536    2.13       1,536    0.09       1,536    0.17
+Other flops                     264      0.70       264      0.70       264      0.73
+Clock buffers                   366      3.67       176      1.85       264      2.05
+Clock gates                     48       0.54       336      0.94       192      1.02
+Repair buffers                  1,551    1.67       1,368    1.48       1,431    1.48
+Port buffers                    1,623    1.46       1,624    1.31       1,623    1.33
+Hold buffers                    3,692    1.71       281      0.05       434      0.05
+Total                           46,092   25.52      43,290   16.86      39,950   17.60
+==============================  ==================  ==================  ==================
+
+(``scripts/power_classes.py`` on each run's ``power/instances.tsv``, the sum
+meeting the run's ``power_mw``.) ``make hold-classes-tile`` on that layout:
+434 hold buffers, 403 of them on scan links, none on the instruction words.
+
+With that tile, the cluster's flow of 084429e gave a tree whose flat skew
+failed its bounds (178.7 / 117.8 / 87.7 ps at SS/TT/FF against 90 / 70 /
+60). The top's registers came in two groups, 540 to 600 ps and 660 to 723 ps
+at SS after the tree stage. Tracing a late schedule row's clock showed the
+cause: stages of 75 to 115 ps high in the tree, on nets to which the SRAM
+clocks' moves had joined their buffers, each with its wire to the SRAM; the
+balance could not pull the rows up (239 moves taken back each round). Trials,
+each the flow from the same placement to the hold ECO, then ``make
+hold-classes`` and ``make flat-timing`` (func, SS):
+
+==================================================  =========  =======  ========  ==========
+Cluster trial (tile of 0e3e53e in every one)        Hold bufs  Cells    Skew, ps  Insertion
+==================================================  =========  =======  ========  ==========
+1.0 release run                                     1,597      60,385   69.6      659.4
+084429e (its own tile)                              1,430      60,164   61.6      615.2
+Tree stage of 084429e                               1,645      61,296   178.7     n/a
+Balance before the SRAM clocks' moves               1,734      61,000   n/a       n/a
+SRAM clocks through tap buffers                     2,105      60,594   n/a       n/a
+Taps, and a balance round taken back whole where    1,620      60,158   63.9      565.0
+it made the latest register later
+The same with a hold floor at the tiles' pins       1,529      60,226   n/a       n/a
+The same, balance first (4c507ca)                   1,260      59,776   70.2      570.0
+The same, tiles trimmed to the median (cc11370)     1,229      59,638   65.8      567.6
+==================================================  =========  =======  ========  ==========
+
+The tap buffers stop the SRAM clocks' wires from loading the tree's upper
+nets. Without the floor, 299 to 535 hold buffers went onto the tiles'
+instruction pins: the SRAM's typical-only view keeps its clock to output at
+SS, where the tile's view holds its pins about 200 ps, so an SRAM clocked far
+ahead of its tile misses hold there, and the tiles' delay cells came after
+the SRAM clocks had been set. With the balance first, the floor sees the
+tiles' final clocks, and the class is empty. The last trial's tiles sit at
+557.9 to 564.7 ps against the median's 558.2, where whole delay cells of 26
+to 30 ps had left them at 545.5 to 568.6 and flat skew at 70.2 ps, over
+1.0's 69.6.
+
+Hold buffers at the top by class (``make hold-classes``, FF):
+
+=========================  =====  ========  =========
+Class                      1.0    084429e   cc11370
+=========================  =====  ========  =========
+Scan, crossbar schedule    477    426       390
+Scan, block tables         45     42        65
+Scan, write data           30     30        23
+Scan, other top flops      97     79        115
+Scan into tiles            3      6         3
+SRAM address               4      27        2
+SRAM write data            4      286       2
+SRAM controls              15     70        28
+Tile inputs                0      12        0
+Other functional           922    452       601
+Total                      1,597  1,430     1,229
+=========================  =====  ========  =========
+
+The target of 1,100 is missed after three attempts (scan clock buffers,
+balance before the SRAM clocks, taps with the balance first) and stays in
+``signoff/pending``. Of the 601 "other functional" buffers, 167 serve the
+link's input registers and 119 the shared write data register: on the tree
+stage of the 4c507ca trial their clocks came 44 ps after the input ports'
+reference register and 58 ps after the launching loader register at FF,
+while the balance works on the SS arrivals, where they lie within its 15 ps
+window.
+
+On the cc11370 trial, flat timing passed 6 of 6 runs: func SS setup
++40.5 ps, hold +17.8 ps, skew 65.8 ps, insertion 567.6 ps; TT skew 51.9 ps;
+FF hold +5.8 ps, skew 45.0 ps. The flow's own figures: setup +40.9 ps at SS,
+hold +12.0 ps at FF.
+
+Runs on the layouts of cc11370
+------------------------------
+
+.. image:: epc_cluster_cc11370.png
+   :alt: Routed cluster of cc11370's flow, drawn by OpenROAD from its final DEF
+
+.. image:: epc_tile_0e3e53e.png
+   :alt: Routed tile of 0e3e53e, drawn by OpenROAD from its DEF
+
+CI from a fresh clone of 71e670c (the flow of cc11370 and the pending list
+above), ``make -j 5 ci`` with an empty home and build folder, 2026-12-23 from
+10:15: passed in 2,439 s (40.6 minutes) against the aim of 30. The machine was
+not idle: a cluster sign-off run of the trial layout (``--only``, 8 cores,
+at the lowest scheduling priority) ran beside it. The longest lane was the
+cluster's function checks on 3 cores, whose mutants took 2,430 s; on dd1b872
+they had taken 3,492 s. Nothing was cut: the lanes are as in 1.0, and the
+mutants, which the statement of work names, take most of the time. The layouts
+that this CI run built are byte for byte those of the trials above (the
+SHA-256 of the tile's ``4_place.def`` and ``7_route.def`` and of the cluster's
+``8_eco.def`` equal), so the trial figures above are those of the commit's
+layouts. In that run the own checks passed: the checks' cases and the
+floorplan, Vt and scan checks on the real design (``test-checks``, 23 of 23,
+the tile now inside its band), flat timing 6 of 6 and its cases, the scan
+shift through 8 and 64 chains, the reset X check, equivalence of the tile's
+three netlists and the cluster's, and the scan clock guard's case.
+
+The mutants of the new RTL left two survivors in the tile's draw that the
+locked testbench does not catch: survivor 3, a store group's clock gate
+enable stuck at 1, which only clocks a group that reloads its own values and
+changes no output (power alone); and survivor 16, ``result_hit[40]`` of lane
+20 stuck at 1, which writes the result into net 40 whenever its group is
+clocked for another address of the group. No test reads that net after such
+a write; the testbench is locked, so this stays a known gap. The bars of the
+check were met (``mutants`` passed on both levels).
+
+Cluster sign-off checks on the same layout (``signoff run
+signoff/epc_cluster.toml --only``, not a whole run): slack (48 of 48),
+clocks, electrical, routing, corners, parasitics, sdc, constrained and
+exceptions passed on the trial layout; power and IR failed to run there,
+since the trial folder had no tile GDS, and passed on the CI build::
+
+    PASS  power        4 of 4 items passed, 1261 s
+    PASS  ir           2 of 2 items passed, 4469 s
+    figures: power_mw=243.82
+
+=============================================  ==============  ==============
+Cluster figure (sign-off, ``--only`` runs)     1.0 release     cc11370
+=============================================  ==============  ==============
+Setup at SS, hold at FF                        +22.5, +6.7 ps  +34.5, +7.3 ps
+Clock skew (sign-off's own)                    78.2 ps         71.3 ps
+Power on the workload, TT                      447.7 mW        243.8 mW
+of it: macros (SRAMs and tiles by Liberty)     427.8 mW        224.2 mW
+of it: the top's own instances                 19.9 mW         19.6 mW
+Static IR drop at peak, VDD / VSS              1.266 / 1.359%  0.787 / 0.547%
+=============================================  ==============  ==============
+
+A weakness found in these figures: the cluster's power counts each tile by
+its timing view's power tables, which give about 4.0 mW a tile (224.2 mW of
+macros less 192 mW of SRAM estimate, over eight), where the tile's own run
+gives 17.60 mW; in 1.0 the views gave about 29.5 mW against 25.52. The
+cause was not found in this session. Counting the tiles at their own
+figure, the cluster comes to about 352 mW (19.6 + 192 + 8 x 17.60), still
+under the target of 434.9 mW; the IR drop above rests on the same view power
+and is low by the same cause.
+
 What was not run
 ----------------
 
 - The release run of 1.1 (``make signoff`` from a fresh clone of the release
   commit), and with it the IR sum of ``make ir-maps`` and the record check.
-- The cluster's DRC and mutants on the 1.1 layout. A cluster run of the other
-  checks on 084429e (``--only``, 12 cores, from 05:52) had passed lock,
-  design, size, structure, equiv, rtl, bench, coverage, gatesim, lvs and grid
-  by 07:36, and had not yet reported slack, power, ir, clocks, electrical,
-  routing, crossings and the rest; the cluster's power, sign-off slacks and
-  IR drop of 1.1 are therefore not known yet.
-- CI on an otherwise idle machine: the machine ran layouts or sign-off runs
-  throughout the session.
-- Ordering the tile's chains by clock branch, since its hold buffers (281)
-  were already under the target.
+- A whole sign-off run of either level on the layouts of cc11370. The tile's
+  power and slack checks and the cluster's checks listed above ran, and CI ran
+  its own checks; sign-off's DRC, LVS, gate-level simulation and equiv checks,
+  and the tile's other layout checks, have not run on the 1.1 layouts.
+- The IR sum of both levels at 1.25 times peak (``make ir-maps``).
+- CI on a machine with nothing else running.
+- Ordering the tile's chains by clock branch, since its hold buffers (434)
+  are under the target.
