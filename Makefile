@@ -200,7 +200,7 @@ ci-flow: $(TILE)/7_route.def .WAIT ci-tile-views .WAIT $(CLUSTER)/$(CLUSTER_FINA
 ci-runs: ci-function-tile .WAIT ci-layout-tile .WAIT ci-early-cluster
 
 # Own checks and equivalence, in the order in which the flow writes their inputs
-ci-checks: $(TILE)/eq_1_synth/result.txt .WAIT ci-early-tile \
+ci-checks: test-router-check .WAIT $(TILE)/eq_1_synth/result.txt .WAIT ci-early-tile \
     .WAIT $(TILE)/4_place.v .WAIT test-own-checks .WAIT $(TILE)/eq_4_place/result.txt \
     .WAIT $(TILE)/7_route.v .WAIT scan-sim-tile .WAIT $(TILE)/eq_7_route/result.txt \
     .WAIT ci-tile-views .WAIT $(CLUSTER)/1_synth.v .WAIT reset-xcheck \

@@ -59,3 +59,11 @@ SCAN_CLOCK_CASES := $(BUILD)/scan_clock
 
 test-scan-clock: $(CHECK_CLUSTER)/4_place.odb
 	PNR="$(PNR)" CLUSTER_DB=$< SCAN_CLOCK_DIR=$(SCAN_CLOCK_CASES) scripts/test_scan_clock.sh
+
+# Stop of the route stages on router violations, on a clean and a bad router report
+ROUTER_CHECK_CASES := $(BUILD)/router_check
+
+.PHONY: test-router-check
+
+test-router-check:
+	PNR="$(PNR)" ROUTER_CHECK_DIR=$(ROUTER_CHECK_CASES) scripts/test_router_check.sh

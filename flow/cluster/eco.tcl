@@ -102,3 +102,6 @@ set channel [open $::env(OUTPUT).summary.txt a]
 puts $channel [format "router violations %d, nets routed again %d, hold before %.1f ps, shift hold before %.1f ps" \
     $violations $touched $hold_before $shift_hold_before]
 close $channel
+
+# Stop on violations that signoff/pending does not list
+stop_on_router_violations epc_cluster $violations $reports/8_eco_drc.rpt signoff/pending

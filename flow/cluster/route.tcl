@@ -7,8 +7,7 @@ source flow/cluster/macro_report.tcl
 set reports $::env(BLOCK_DIR)/reports
 set_propagated_clock [all_clocks]
 
-# Route on the guides that the global route left in the database. A route with violations goes
-# on to fill and extraction, so that sign-off can show where they lie.
+# Route on the guides that the global route left in the database
 set_routing_layers -signal M2-M7 -clock M6-M7
 set violations [route_in_detail $reports/7_route_drc.rpt M7]
 
@@ -21,3 +20,7 @@ report_macros 7_route
 set channel [open $::env(OUTPUT).summary.txt a]
 puts $channel "router violations $violations"
 close $channel
+
+# Stop on violations that signoff/pending does not list. The layout is written first, so that
+# its DEF shows where they lie.
+stop_on_router_violations epc_cluster $violations $reports/7_route_drc.rpt signoff/pending

@@ -9,14 +9,47 @@ set ::fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILL
 proc route_in_detail {report top_layer} {
     file delete $report
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+    set violations [count_router_violations $report]
+    puts "route: $violations violations left"
+    return $violations
+}
+
+# Count the violations in the router's report
+proc count_router_violations {report} {
     if {![file exists $report]} {
         error "route: the router wrote no report of violations"
     }
     set channel [open $report]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
-    puts "route: $violations violations left"
     return $violations
+}
+
+# Stop on violations that the pending list does not hold back. A row whose key is
+# DESIGN:routing or DESIGN:routing:ITEM, where DESIGN may hold a *, holds them back.
+proc stop_on_router_violations {design violations report pending} {
+    if {$violations == 0} {
+        return
+    }
+    set rows {}
+    if {[file exists $pending]} {
+        set channel [open $pending]
+        foreach line [split [read $channel] "\n"] {
+            if {![regexp {^([^\s#]\S*)} $line -> key]} {
+                continue
+            }
+            set parts [split $key :]
+            if {[llength $parts] >= 2 && [string match [lindex $parts 0] $design]
+                && [lindex $parts 1] eq "routing"} {
+                lappend rows $key
+            }
+        }
+        close $channel
+    }
+    if {[llength $rows] == 0} {
+        error "route: $violations violations left and no $design:routing row in $pending, see $report"
+    }
+    puts "route: $violations violations left, held back by [join $rows {, }] in $pending"
 }
 
 # Fill the rows, write the layout ahead of extraction, which drops the router's patches from
