@@ -183,7 +183,7 @@ new value in cycle k. Step s executes in cycle k = k_s.
      - Four operands are read and one bit of the table is selected.
    * - edge k + 1
      - If ``exec`` is high (second lane clock gate), the lane's output flops
-       are written, and so is each group of 16 store bits that the step
+       are written, and so is each group of 32 store bits that the step
        writes (store clock gates).
    * - cycle k + 1
      - Step s + 1 reads the result.
@@ -257,9 +257,9 @@ Sequencers and block tables
 ===========================
 
 The run control counts the steps, 0 to 255, and issues step s in cycle
-k_s - 5. All eight sequencers take it into their fetch stage in the next cycle
-and work in lockstep from there. The instruction store address is the step
-number.
+k_s - 6. All eight sequencers match it against their block tables in the next
+cycle, take it into their fetch stage in the cycle after that and work in
+lockstep from there. The instruction store address is the step number.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +267,10 @@ number.
 
    * - Cycle or edge
      - Fetch of step s
+   * - cycle k_s - 5
+     - Match stage: the sequencer compares s with ``first``, ``last`` and
+       ``guard_step`` of every entry, and the matches are registered at edge
+       k_s - 4.
    * - cycle k_s - 4
      - Fetch stage: the sequencer decides from its block table whether step s
        is active or skipped.
@@ -332,8 +336,8 @@ The sequencer applies these rules to every valid entry:
 #. When the tile reports the guard of an executed step g, every entry whose
    ``guard_step`` is g loads the reported value.
 #. When step s is skipped and is the ``guard_step`` of one or more entries,
-   those entries set ``guard`` to 1, and ``GUARD_MISS`` counts once for that
-   tile and step.
+   those entries set ``guard`` to 1 at the end of the fetch stage of step s,
+   and ``GUARD_MISS`` counts once for that tile and step.
 
 A guard computed in a block for the block's own next instance (a block from
 step 20 to 200 with its guard at step 100, say) would otherwise cut the running
@@ -440,13 +444,15 @@ received at step 2 of the next emulated clock. Because the lanes' output flops
 hold when a step is skipped, the data bits of an unflagged word repeat the
 tile's last executed step and carry no meaning. A core reset clears all flags
 in the pipeline, and steps 0 to 3 of the first emulated clock after it receive
-nothing.
+nothing from the tiles.
 
 After a core reset the crossbar's first load cycle is for slot 254, and the
 first start after the reset, power-on included, loads rows 254 and 255 as
 well. Because every send register then holds flag 0, each of these two rows
 that routes a tile to the link output sends a link word with ``link_out_flag``
-clear.
+clear. Rows 254 and 255 take link input words as usual, and a tile that
+selects the link input in one of them receives the word in step 2 or 3 when
+it is flagged.
 
 
 Crossbar and schedule
@@ -499,11 +505,11 @@ of the current emulated clock. Both are registered at the port, so a pulse in
 cycle c is seen by the run control in cycle c + 1.
 
 - An accepted start issues step 0 in cycle c + 2. Every guard and decision is
-  set to 1 at edge c + 3, step 0 is in the fetch stage in cycle c + 3, and it
-  executes in cycle c + 7. Steps 0 to 255 then execute back to back, emulated
+  set to 1 at edge c + 4, step 0 is in the fetch stage in cycle c + 4, and it
+  executes in cycle c + 8. Steps 0 to 255 then execute back to back, emulated
   clock after emulated clock.
 - A stop in cycle c ends the first emulated clock whose step 255 executes in
-  cycle c + 6 or later. ``stop_pending`` is set from edge c + 2 until that step
+  cycle c + 7 or later. ``stop_pending`` is set from edge c + 2 until that step
   is issued.
 - After the last fetch the cluster drains. It counts as running until the
   last step has executed and its guard has returned. With step 255 executing
@@ -925,6 +931,9 @@ not check them.
    and initializes each store bit before a result depends on it.
 #. The cluster's schedule uses the link input in as many slots, and in the
    same order, as the neighbor's schedule sends to its link output.
+#. A slot that consumes a link word lies at least two slots after the
+   neighbor's slot that sends it, and at the end of any slot at most two
+   words that the neighbor has sent are not yet consumed.
 
 
 Trial synthesis
