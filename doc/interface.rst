@@ -301,8 +301,9 @@ Cluster link
 ============
 
 The link has three modes, set by the run control and by ``CONTROL.load_enable``
-(see *Ring registers*). The cluster counts as running from an accepted start
-until it has drained after its last emulated clock (``STATUS.running``).
+(see *Ring registers*). The cluster counts as running (``STATUS.running``)
+from cycle c + 2 of an accepted start pulse in cycle c until it has drained
+after its last emulated clock.
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +500,9 @@ by a core reset (see Resets).
 
 The node serves one request at a time. While a request is in service,
 ``ring_in_ready`` can stay low, so packets behind it wait at the input. No flit
-is dropped outside a ring reset. When a forwarded packet and the node's own
-response both wait for ``ring_out``, the node alternates between them, always
-at packet boundaries.
+is dropped outside a ring reset. Forwarded packets leave in the order in which
+they arrive. When a forwarded packet and the node's own response both wait for
+``ring_out``, the node alternates between them, always at packet boundaries.
 
 Requests cross to the core domain through a four-phase handshake, described
 in the specification (Clocks, modes and resets). An acknowledge left over from
@@ -536,9 +537,10 @@ Where requests meet
        incomplete and the BIST idle
      - accepted
    * - ``ctl_start`` while running, until step 255 of the last emulated clock
-       has been fetched
+       has been issued (a pulse in cycle K - 7 or earlier, where that step
+       executes in cycle K)
      - ignored, no flag
-   * - ``ctl_start`` while draining after the last fetch
+   * - ``ctl_start`` while draining, a pulse in cycles K - 6 to K + 1
      - refused, ``start_refused`` set
    * - ``ctl_start`` while loading (``load_enable`` set or a command
        incomplete)
@@ -595,11 +597,14 @@ Resets
 ======
 
 Each reset asserts at once and releases through its own synchronizer (see the
-specification, Clocks, modes and resets). A reset ends when its synchronized
-copy releases. No port accepts a transfer while the logic behind it is in
-reset. The signals ``link_in_ready``, ``link_out_valid``, ``ring_in_ready``
-and ``ring_out_valid`` are gated by the synchronized reset itself, and none
-of them is high at a clock edge while it is asserted.
+specification, Clocks, modes and resets). The core reset ends at the third or
+fourth rising edge of ``clk`` after ``rst_n`` rises, one distribution stage
+after its synchronizer. The ring reset ends at the second or third rising edge
+of ``ring_clk`` after ``ring_rst_n`` rises. No port accepts a transfer while
+the logic behind it is in reset. The signals ``link_in_ready``,
+``link_out_valid``, ``ring_in_ready`` and ``ring_out_valid`` are gated by the
+synchronized reset itself, and none of them is high at a clock edge while it
+is asserted.
 
 Core reset alone
 ----------------
@@ -666,12 +671,14 @@ values, so the emulated design's state must be set again before its results
 are compared. A reset during a BIST leaves the SRAMs partly overwritten, and
 the program must be loaded again.
 
-In the first cycle after the reset ends, the cluster is stopped with
-``load_enable`` clear, so ``link_in_ready`` is high and a word offered is
-taken and counted in ``DISCARD``. A start in that cycle runs the program that
-was loaded before the reset. The ring side sees the end of the reset late, so
-a request that reaches the node less than 8 ring cycles after the core reset
-ends can still be answered with an error. Later requests are executed.
+After the reset the cluster is stopped with ``load_enable`` clear. A
+``ctl_start`` or ``ctl_stop`` pulse in the first cycle after the reset ends is
+taken, and a start there runs the program that was loaded before the reset.
+``link_in_ready`` rises one cycle later, and from that cycle a word offered
+while the cluster is stopped is taken and counted in ``DISCARD``. The ring
+side sees the end of the reset late, so a request that reaches the node less
+than 8 ring cycles after the core reset ends can still be answered with an
+error. Later requests are executed.
 
 Ring reset alone
 ----------------
