@@ -148,8 +148,8 @@ Control and status
      - ``bist_done`` with no bit of ``BIST_FAIL`` set
    * - 5
      - ``stop_pending``
-     - a stop has been taken and the last emulated clock has not yet been
-       fetched to its end
+     - a stop has been taken and step 255 of the last emulated clock has not
+       yet been issued
 
 The write that starts the BIST sets ``bist_busy`` one core cycle ahead of the
 BIST itself, and for that cycle ``bist_done`` and ``bist_pass`` still show the
@@ -234,14 +234,15 @@ register as it was and sets its flag.
        Otherwise ``load_enable`` stays 0 and ``load_enable_refused`` is set.
        Clearing ``load_enable`` is always accepted.
    * - ``bist_start``
-     - the cluster is stopped, the BIST is idle, no command is incomplete, and
-       the same write leaves ``load_enable`` 0. Otherwise ``bist_refused`` is
-       set.
+     - the cluster is stopped, the BIST is idle, no command is incomplete
+       before the write, and the same write leaves ``load_enable`` 0.
+       Otherwise ``bist_refused`` is set.
    * - ``ctl_start``
      - the cluster is stopped, ``load_enable`` is 0, no command is incomplete
        and the BIST is idle. Otherwise ``start_refused`` is set. A start
        while the cluster runs, until step 255 of its last emulated clock has
-       been fetched, is ignored without a flag.
+       been issued, is ignored without a flag. *Cluster interface* (Where
+       requests meet) gives the cycles.
 
 Where a start and a ring write take effect at the same edge, the start wins,
 and the write's request to set ``load_enable`` or ``bist_start`` is refused.
