@@ -460,9 +460,13 @@ clock uncertainty. In the FF view, under the same conditions, the earliest
 link output switches 0.461 ns after the edge, 0.149 ns later than the largest
 hold requirement of a link input (0.312 ns, ``link_in_valid``).
 
-Of the neighbor's protocol, *Cluster interface* asks only that it sends as
-many words as this copy's schedule consumes, in the same order, and counts a
-word only when it is transferred.
+Of the neighbor's protocol, *Cluster interface* asks that it sends as many
+words as this copy's schedule consumes, in the same order, and counts a word
+only when it is transferred. Between two copies started together, the
+specification (Compiler rules) also asks that a slot that consumes a link
+word lies at least two slots after the neighbor's slot that sends it, and
+that at the end of any slot at most two words that the neighbor has sent are
+not yet consumed.
 
 
 Resets
@@ -504,8 +508,11 @@ Bring a cluster up as follows:
 #. Run the BIST if you want it, then load the program. The SRAMs, the block
    tables and the schedule have no reset and hold unknown values after power-up.
 
-After the core reset ends the cluster is stopped with ``load_enable`` clear,
-so a link word offered to it is taken, discarded and counted in ``DISCARD``.
+The core reset ends at the third or fourth rising edge of ``clk`` after
+``rst_n`` rises, and the cluster is then stopped with ``load_enable`` clear.
+A start in the next cycle runs the program loaded before the reset.
+``link_in_ready`` rises one cycle later, and a link word offered while the
+cluster is stopped is taken, discarded and counted in ``DISCARD``.
 No port accepts a transfer while the logic behind it is in reset.
 
 A reset of one domain alone is specified in *Cluster interface*, section
@@ -537,7 +544,7 @@ chip must therefore provide the source of the command words at ``link_in``.
 #. Read ``FLAGS`` (0x04). ``load_error`` (bit 1) must be 0, and ``STATUS``
    must show ``command_incomplete`` (bit 1) at 0.
 #. Write ``CONTROL`` with 0x0000, then pulse ``ctl_start`` for one cycle.
-   ``STATUS.running`` goes to 1, and step 0 executes 7 cycles after the pulse.
+   ``STATUS.running`` goes to 1, and step 0 executes 8 cycles after the pulse.
 #. Pulse ``ctl_stop`` to end emulation at the end of the current emulated
    clock. Wait for ``STATUS.running`` to return to 0 before the next load or
    BIST.
@@ -631,12 +638,11 @@ the ring:
 #. Load the program again, because the test overwrites all instruction
    stores.
 
-A run took about 5,500 core cycles from the start request to ``bist_done``
-(testbench run ``bist`` on the final netlists, ``make bist-sim-cluster`` in
-the release run on ffd649c: about 5,511 cycles). The cluster's whole
-sign-off in the same run passed ``bist`` and ``bist_stuck``, which finds a
-stuck bit in one SRAM model, on the RTL and the synthesized and final
-netlists.
+The BIST takes 5,120 core cycles for the two March C- passes, and
+``bist_done`` rises 5,130 core cycles after the write that starts it
+executes. The cluster's whole sign-off in the release run on ffd649c passed
+``bist`` and ``bist_stuck``, which finds a stuck bit in one SRAM model, on
+the RTL and the synthesized and final netlists.
 
 
 What is not signed off
