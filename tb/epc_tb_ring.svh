@@ -54,6 +54,8 @@ bit           ring_own_error     = 1'b0;
 logic [15:0]  ring_own_data      = 16'h0000;
 
 int unsigned  ring_own_handed        = 0;
+realtime      ring_own_handed_time   = 0.0;
+realtime      ring_own_response_time = 0.0;
 int unsigned  ring_packets_forwarded = 0;
 int unsigned  ring_own_responses     = 0;
 int unsigned  ring_reset_edges       = 0;
@@ -76,10 +78,11 @@ function automatic ring_packet_t ring_passed(input ring_packet_t packet);
 endfunction
 
 // Driver and monitor state
-ring_packet_t ring_current    = '0;
-bit           ring_in_second  = 1'b0;
-logic [15:0]  ring_out_header = 16'h0000;
-bit           ring_out_second = 1'b0;
+ring_packet_t ring_current         = '0;
+bit           ring_in_second       = 1'b0;
+logic [15:0]  ring_out_header      = 16'h0000;
+realtime      ring_out_header_time = 0.0;
+bit           ring_out_second      = 1'b0;
 
 initial begin
     ring_in_valid  = 1'b0;
@@ -106,8 +109,10 @@ always @(posedge ring_clk) begin : ring_driver
             end else begin
                 ring_in_second   = 1'b0;
                 ring_driver_busy = 1'b0;
-                if (!ring_current.header[15] && ring_current.header[13:8] == 6'd0)
+                if (!ring_current.header[15] && ring_current.header[13:8] == 6'd0) begin
                     ring_own_handed++;
+                    ring_own_handed_time = $realtime;
+                end
             end
         end
 
@@ -144,9 +149,10 @@ function automatic void ring_take_packet(input logic [15:0] header, input logic 
         ring_packets_forwarded++;
     end else if (ring_own_pending && !ring_own_done && header[15] === 1'b1 && header[13:8] === 6'd0
                  && header[7:0] === ring_own_address) begin
-        ring_own_done  = 1'b1;
-        ring_own_error = header[14];
-        ring_own_data  = data;
+        ring_own_done          = 1'b1;
+        ring_own_error         = header[14];
+        ring_own_data          = data;
+        ring_own_response_time = ring_out_header_time;
         ring_own_responses++;
         if ((ring_own_error || ring_own_write) && data !== 16'h0000)
             fail($sformatf("ring: response %04h to a write or refused request carries data 0x%04h, expected 0",
@@ -177,8 +183,9 @@ always @(posedge ring_clk) begin : ring_monitor
         ring_reset_edges = 0;
         if (ring_out_valid === 1'b1 && ring_out_ready) begin
             if (!ring_out_second) begin
-                ring_out_header = ring_out_data;
-                ring_out_second = 1'b1;
+                ring_out_header      = ring_out_data;
+                ring_out_header_time = $realtime;
+                ring_out_second      = 1'b1;
             end else begin
                 ring_out_second = 1'b0;
                 ring_take_packet(ring_out_header, ring_out_data);
@@ -337,4 +344,39 @@ task automatic ring_align();
             break;
         end
     end
+endtask
+
+// Both clocks stand as before after this many ring cycles, so the falling ring edges fall into
+// that many classes by their phase against the core clock
+function automatic int ring_phase_classes();
+    longint core_ps;
+    longint divisor;
+    longint remainder;
+    longint rest;
+    core_ps   = longint'(core_period_ns * 1000.0);
+    divisor   = core_ps;
+    remainder = longint'(ring_period_ns * 1000.0);
+
+    // Take the greatest common divisor of both periods in ps
+    while (remainder != 0) begin
+        rest      = divisor % remainder;
+        divisor   = remainder;
+        remainder = rest;
+    end
+    return int'(core_ps / divisor);
+endfunction
+
+// Class of the ring cycle that holds a time
+function automatic int ring_edge_class(input realtime moment, input int classes);
+    return int'(longint'($floor(moment / ring_period_ns)) % longint'(classes));
+endfunction
+
+function automatic int ring_cycles_between(input realtime first, input realtime last);
+    return int'((last - first) / ring_period_ns);
+endfunction
+
+task automatic ring_align_class(input int target, input int classes);
+    do
+        @(negedge ring_clk);
+    while (ring_edge_class($realtime, classes) != target);
 endtask

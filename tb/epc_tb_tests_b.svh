@@ -473,7 +473,7 @@ task automatic test_reset_core();
         join
         refusals += error;
         answer = error ? "error response" : "ok response";
-        note($sformatf("reset_core: trial %0d, %s, %0d-cycle reset from c0 + %0d (%s), %s",
+        note($sformatf("reset_core: acknowledged trial %0d, %s, %0d-cycle reset from c0 + %0d (%s), %s",
                        trial, kind_name, length, trial, window, answer));
 
         // Count the executions that the reset left visible
@@ -571,12 +571,221 @@ task automatic test_reset_core();
     model.core_reset();
     ring_wait_cycles(10);
     check_reset_values();
+
+    reset_core_acknowledged();
 endtask
 
 task automatic wait_clocks_low();
     do
         @(negedge clk);
     while (ring_clk !== 1'b0);
+endtask
+
+// Core resets that begin after the core has executed a request and raised its acknowledge
+
+// The reset starts 2.75 to 4.2 ring cycles (11.0 to 16.8 ns) after the ring edge that takes the
+// data flit, which is 0.5 to 1.5 ring cycles after the acknowledge
+localparam real         ACKNOWLEDGED_FIRST = 2.75;
+localparam real         ACKNOWLEDGED_LAST  = 4.2;
+localparam logic [15:0] ACKNOWLEDGED_DATA  = 16'h0001;
+
+// Ring cycles from the data flit to the header of an undisturbed response, by phase class and
+// request kind
+int acknowledged_latency[int];
+
+int acknowledged_through = 0;
+int acknowledged_honest  = 0;
+int acknowledged_late_ok = 0;
+
+function automatic int acknowledged_key(input bit write, input int edge_class);
+    return 2 * edge_class + int'(write);
+endfunction
+
+// Measure an undisturbed request whose data flit falls into the wanted class
+task automatic acknowledged_measure(input bit write, input int target, input int classes,
+                                    input int wanted);
+    logic [15:0] value;
+    bit          error;
+    bit          lost;
+    int          aim;
+    int          found;
+    int          latency;
+    string       request;
+
+    request = write ? "write of CONTROL" : "read of ID";
+    aim     = target;
+    for (int tries = 0; tries < 4; tries++) begin
+        if (acknowledged_latency.exists(acknowledged_key(write, wanted)))
+            break;
+        ring_align_class(aim, classes);
+        ring_request(write, write ? RING_CONTROL : RING_ID, ACKNOWLEDGED_DATA, value, error, lost);
+        found   = ring_edge_class(ring_own_handed_time, classes);
+        latency = ring_cycles_between(ring_own_handed_time, ring_own_response_time);
+        if (lost || error || (!write && value !== CHIP_ID))
+            fail($sformatf("undisturbed %s gave error=%b lost=%b data 0x%04h", request, error, lost,
+                           value));
+        else if (acknowledged_latency.exists(acknowledged_key(write, found))
+                 && acknowledged_latency[acknowledged_key(write, found)] != latency)
+            fail($sformatf("undisturbed response in phase class %0d after %0d ring cycles, earlier after %0d",
+                           found, latency, acknowledged_latency[acknowledged_key(write, found)]));
+        else
+            acknowledged_latency[acknowledged_key(write, found)] = latency;
+
+        // Clear load_enable again
+        if (write)
+            ring_expect_write(RING_CONTROL, 16'h0000);
+        aim = (aim + wanted - found + classes) % classes;
+    end
+    if (!acknowledged_latency.exists(acknowledged_key(write, wanted)))
+        fail($sformatf("no undisturbed response measured in phase class %0d", wanted));
+endtask
+
+task automatic acknowledged_trial(input int trial, input bit write, input int length,
+                                  input real start_ns, input int target, input int classes);
+    logic [15:0] value;
+    bit          error;
+    bit          lost;
+    int unsigned handed;
+    realtime     flit_time;
+    realtime     reset_time;
+    realtime     response_time;
+    int          edge_class;
+    int          latency;
+    int          undisturbed;
+    string       request;
+    string       outcome;
+
+    request = write ? "write of 0x0001 to CONTROL" : "read of ID";
+
+    // Start the reset at the falling core edge nearest to the chosen time
+    ring_align_class(target, classes);
+    handed = ring_own_handed;
+    fork
+        ring_request(write, write ? RING_CONTROL : RING_ID, ACKNOWLEDGED_DATA, value, error, lost);
+        begin
+            wait (ring_own_handed != handed);
+            flit_time = ring_own_handed_time;
+            do
+                @(negedge clk);
+            while ($realtime < flit_time + start_ns - core_period_ns / 2.0);
+            rst_n = 1'b0;
+            model.core_reset();
+            reset_time = $realtime;
+            repeat (length)
+                @(negedge clk);
+            rst_n = 1'b1;
+        end
+    join
+    response_time = ring_own_response_time;
+
+    // Leave the ring quiet, so that a second response shows as an unexpected packet, and let the
+    // ring side see the end of the reset
+    ring_wait_cycles(12);
+    if (lost) begin
+        fail($sformatf("acknowledged trial %0d, %s got no response", trial, request));
+        return;
+    end
+
+    edge_class = ring_edge_class(flit_time, classes);
+    latency    = ring_cycles_between(flit_time, response_time);
+    if (!acknowledged_latency.exists(acknowledged_key(write, edge_class)))
+        acknowledged_measure(write, target, classes, edge_class);
+    undisturbed = acknowledged_latency.exists(acknowledged_key(write, edge_class))
+                  ? acknowledged_latency[acknowledged_key(write, edge_class)] : -1;
+
+    // A header that leaves no later than that of an undisturbed request at the same phase was
+    // sent on the acknowledge raised before the reset. A later one belongs to the error
+    // acknowledge raised after the reset, and its error is right, because the first acknowledge
+    // never reached the ring side.
+    if (undisturbed < 0) begin
+        outcome = "not judged";
+    end else if (latency <= undisturbed) begin
+        acknowledged_through++;
+        outcome = error ? "error through the earlier acknowledge" : "ok through the earlier acknowledge";
+        if (error)
+            fail($sformatf("acknowledged trial %0d, %s answered with an error through the acknowledge raised before a %0d-cycle reset (reset %0.2f ns after the data flit, header after %0d ring cycles as undisturbed)",
+                           trial, request, length, reset_time - flit_time, latency));
+        else if (!write && value !== CHIP_ID)
+            fail($sformatf("acknowledged trial %0d, read of ID answered 0x%04h through the acknowledge raised before a %0d-cycle reset, expected 0x%04h",
+                           trial, value, length, CHIP_ID));
+    end else if (error) begin
+        acknowledged_honest++;
+        outcome = "error, the acknowledge did not reach the ring side";
+    end else begin
+        acknowledged_late_ok++;
+        outcome = "ok after the undisturbed time";
+        if (!write && value !== CHIP_ID)
+            fail($sformatf("acknowledged trial %0d, read of ID answered 0x%04h after a %0d-cycle reset, expected 0x%04h",
+                           trial, value, length, CHIP_ID));
+    end
+    note($sformatf("reset_core: acknowledged trial %0d, %s, %0d-cycle reset %0.2f ns after the data flit, header after %0d ring cycles (undisturbed %0d) and %0.2f ns after the reset start, %s",
+                   trial, request, length, reset_time - flit_time, latency, undisturbed,
+                   response_time - reset_time, outcome));
+
+    // The reset clears the write, and it never runs again
+    if (write)
+        ring_expect_read(RING_CONTROL, 16'h0000, 16'h0003);
+endtask
+
+task automatic reset_core_acknowledged();
+    int    classes;
+    int    trials;
+    int    length;
+    int    fastest;
+    int    slowest;
+    real   first_ns;
+    real   last_ns;
+    real   start_ns;
+    string resets;
+
+    classes = ring_phase_classes();
+    if (classes > 100) begin
+        fail($sformatf("the clocks repeat their phase only every %0d ring cycles, too many to sweep",
+                       classes));
+        return;
+    end
+
+    // Aim half a core cycle inside the window, because the reset starts at the falling core
+    // edge nearest to the time aimed at
+    first_ns = ACKNOWLEDGED_FIRST * ring_period_ns + core_period_ns / 2.0;
+    last_ns  = ACKNOWLEDGED_LAST * ring_period_ns - core_period_ns / 2.0;
+
+    // Every request takes the same ring cycles from an aligned edge
+    ring_gap_percent   = 0;
+    ring_ready_percent = 100;
+    ring_wait_cycles(4);
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+        trials = (sweep == 0) ? 24 : 64;
+        resets = (sweep == 0) ? "100-cycle" : "4- to 6-cycle";
+        note($sformatf("reset_core: %s core resets after the core acknowledged a write or a read",
+                       resets));
+        acknowledged_through = 0;
+        acknowledged_honest  = 0;
+        acknowledged_late_ok = 0;
+        for (int trial = 0; trial < trials; trial++) begin
+            length   = (sweep == 0) ? 100 : 4 + trial % 3;
+            start_ns = first_ns + (last_ns - first_ns) * trial / (trials - 1);
+            acknowledged_trial(trial, trial % 2 == 0, length, start_ns, trial % classes, classes);
+        end
+        note($sformatf("reset_core: %s resets, %0d of %0d requests answered through the acknowledge raised before the reset, %0d errors because it did not reach the ring side, %0d ok later",
+                       resets, acknowledged_through, trials, acknowledged_honest,
+                       acknowledged_late_ok));
+    end
+
+    fastest = 1000;
+    slowest = 0;
+    foreach (acknowledged_latency[key]) begin
+        fastest = (acknowledged_latency[key] < fastest) ? acknowledged_latency[key] : fastest;
+        slowest = (acknowledged_latency[key] > slowest) ? acknowledged_latency[key] : slowest;
+    end
+    note($sformatf("reset_core: undisturbed response headers %0d to %0d ring cycles after the data flit, %0d phase classes and kinds measured of %0d",
+                   fastest, slowest, acknowledged_latency.num(), 2 * classes));
+
+    ring_gap_percent   = 10;
+    ring_ready_percent = 85;
+    ring_drain();
+    check_reset_values();
 endtask
 
 task automatic test_reset_ring();
