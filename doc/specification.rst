@@ -591,7 +591,11 @@ core's reset also crosses to the ring domain through a ``sync_2ff``.
 The ring side can miss a core reset that is shorter than a ring cycle, so
 neither side relies on seeing the other's reset. After a reset of its domain,
 the core side answers a request that it still sees high with an error, without
-executing it, and executes nothing more until it has seen the request low. The
+executing it, and executes nothing more until it has seen the request low. It
+raises that error acknowledge no earlier than 31 core cycles after its reset
+ends. An acknowledge that the reset dropped can still be taken by the ring side
+for three ring cycles, and the error bit and read data must not change until
+then. The
 ring side abandons an outstanding request with an error only after the core
 reset has lasted seven ring cycles. After an abandoned request or a ring reset,
 it waits seven ring cycles before it raises the next request, so that a late

@@ -40,6 +40,8 @@ module epc_ring_bridge (
 
     logic        request_sync;
     logic [1:0]  core_state;
+    logic [4:0]  settle_count;
+    logic        settled;
     logic        core_down_q;
     logic        acknowledge_q;
     logic        acknowledge_error;
@@ -136,9 +138,24 @@ module epc_ring_bridge (
         end
     end
 
+    // Count out the settling time after a core reset. The reset drops an acknowledge that the
+    // core may have raised just before it, and the ring side can still take that acknowledge
+    // for up to three ring cycles after it falls. The payload must stay as it was until then, so
+    // the post-reset error acknowledge waits 31 core cycles, about seven ring cycles.
+    assign settled = settle_count == 5'd31;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            settle_count <= 5'd0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 5'd1;
+        end
+    end
+
     // Core side of the handshake. After a core reset the core side waits for the request to be
     // seen low, so a request raised before the reset is not executed after it. If it is still
-    // up, it is answered with an error, because the ring side may have missed a short reset.
+    // up once the reset has settled, it is answered with an error, because the ring side may
+    // have missed a short reset.
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             core_state <= CORE_WAIT_LOW;
@@ -150,7 +167,7 @@ module epc_ring_bridge (
                 CORE_WAIT_LOW: begin
                     if (!request_sync) begin
                         core_state <= CORE_IDLE;
-                    end else begin
+                    end else if (settled) begin
                         acknowledge_q <= 1'b1;
                         core_state <= CORE_ACKNOWLEDGE;
                     end
@@ -186,12 +203,12 @@ module epc_ring_bridge (
         end
     end
 
-    // Capture the acknowledge payload
+    // Capture the acknowledge payload, never during a core reset
     always_ff @(posedge core_clk) begin
-        if (core_state == CORE_WAIT_LOW && request_sync) begin
+        if (core_rst_n && core_state == CORE_WAIT_LOW && request_sync && settled) begin
             acknowledge_error <= 1'b1;
         end
-        if (core_state == CORE_EXECUTE && reg_ack) begin
+        if (core_rst_n && core_state == CORE_EXECUTE && reg_ack) begin
             acknowledge_error <= reg_error;
             acknowledge_data <= reg_rdata;
         end

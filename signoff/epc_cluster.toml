@@ -64,7 +64,7 @@ scheme = "qualified"
 from = ["u_ring.u_bridge.acknowledge_data", "u_ring.u_bridge.acknowledge_error"]
 to = ["u_ring.u_bridge.response_data", "u_ring.u_bridge.response_error"]
 modes = ["func"]
-reason = "the core side holds its answer while the acknowledge is high, and the ring side loads it only on the synchronized acknowledge"
+reason = "the core side holds its answer while the acknowledge is high and for at least 31 core cycles after a core reset drops it, about seven ring cycles, so a ring side that still takes that acknowledge loads the answer that it carried; the ring side loads the answer only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
