@@ -14,6 +14,34 @@ proc scan_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A flop may end a segment unless it is a synchronizer's first stage or feeds one through
+# buffers and inverters: the tile's scan pin would then load the crossing, which must reach
+# flops only
+proc scan_may_end_segment {inst} {
+    if {[string match *first_stage* [$inst getName]]} {
+        return 0
+    }
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match *first_stage* [$load getName]] && [[$iterm getMTerm] getName] eq "D"} {
+                    return 0
+                }
+                if {[scan_is_buffer $load]} {
+                    lappend next [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 1
+}
+
 # Flops of the segment that ends on a net, in chain order, and the net in front of its first flop
 proc scan_segment {net} {
     set flops {}
@@ -246,9 +274,17 @@ dict for {tile flops} $scan_owned {
             set part [lindex $best 1]
         }
 
-        # A synchronizer's first stage must not end the segment, where the tile pin would load it
-        if {[llength $part] > 1 && [string match *first_stage* [[lindex $part end] getName]]} {
-            set part [lreplace $part end-1 end [lindex $part end] [lindex $part end-1]]
+        # End the segment on the last flop that may end it
+        set last [expr {[llength $part] - 1}]
+        while {$last >= 0 && ![scan_may_end_segment [lindex $part $last]]} {
+            incr last -1
+        }
+        if {$last < 0} {
+            error "scan: chain $chain holds no flop that may end it"
+        }
+        if {$last < [llength $part] - 1} {
+            puts "scan: chain $chain ends on [[lindex $part $last] getName] in place of [[lindex $part end] getName]"
+            set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
         }
 
         set previous [dict get $scan_heads $chain]
