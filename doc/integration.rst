@@ -12,9 +12,14 @@ below them, and the spine with the sequencers, crossbar, link, ring node and
 BIST runs down the centre.
 
 The ports and protocols are specified in *Cluster interface* and the
-registers in *Ring registers*. Both levels are signed off in release 1.0,
-the release run on ffd649c; what that sign-off does not cover is listed
-under What is not signed off.
+registers in *Ring registers*. These notes describe the layouts of 282e30f,
+which are to become release 1.1 and are not released: the cluster laid out on
+282e30f and the tile laid out on 0e3e53e, unchanged since. Release 1.0, the
+release run on ffd649c, is described by these notes at that commit. The
+figures below come from the whole sign-off of both levels on 282e30f and from
+the project's own checks on the same build (record *Ring bridge across a core
+reset*), unless a row names another run. What sign-off does not cover is
+listed under What is not signed off.
 
 
 Hand-off set
@@ -24,14 +29,11 @@ Hand-off set
 ``build/handoff/epc_cluster`` and ``build/handoff/epc_tile``, with a
 ``SHA256SUMS`` file of digests in each. The cluster's files come from its last
 stage, the hold ECO on the routed layout (``8_eco``), and the tile's from its
-routed layout (``7_route``). Built on ffd649c, the cluster's set is the
-layout of 5b3bb4d, with its chains stitched again in clock tree order and a
-12 ps hold margin in the ECO, which a fresh clone of 1e585fd rebuilt byte for
-byte, and the tile's set is the layout of af7fc8d. Later commits build the
-layouts of release 1.1 (README, Release 1.1), which are not yet signed off;
-these notes describe the 1.0 set until that release. The timing models and the link figures below were read from the views
-that ``make handoff`` wrote in a fresh clone of ffd649c on 2026-12-22, whose
-layouts were byte for byte those of the release run (record *Release run*).
+routed layout (``7_route``). Built on 282e30f, the cluster's set is the
+layout of 282e30f and the tile's that of 0e3e53e. On ffd649c it is the
+release 1.0 set, the cluster's layout of 5b3bb4d and the tile's of af7fc8d.
+The timing models and the link figures below were read from the views that
+``make handoff`` wrote on 282e30f in the build of the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +123,10 @@ Outline and pins
 The pins are placed by the floorplan stage. Every signal pin is a
 0.024 x 0.084 um shape at the die edge, on M5 on the north and south edges and
 on M4 on the west edge. The east edge has no pin. The positions below are read
-from the LEF of the ffd649c clone (see Hand-off set), the same as on the ECO
-layout of 4101344, and the LEF gives the exact shape of each pin.
+from the LEF of 282e30f (see Hand-off set), and the LEF gives the exact shape
+of each pin. The floorplan stage places each group of pins by its connections
+within a fixed range of its edge, so a change of the netlist can move pins
+inside their ranges. Read the positions again from the LEF of each release.
 Coordinates are in um from the die's lower left corner.
 
 .. list-table::
@@ -140,33 +144,33 @@ Coordinates are in um from the die's lower left corner.
      - 70
      - north
      - M5
-     - x 311.916 to 320.364
+     - x 293.292 to 308.460
    * - ``clk``
      - 1
      - west
      - M4
-     - y 261.516
+     - y 261.132
    * - ``ring_clk``
      - 1
      - west
      - M4
-     - y 262.764
+     - y 261.804
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_in_ready``,
        ``ring_out_valid``, ``ring_out_data``, ``ring_out_ready``
      - 36
      - west
      - M4
-     - y 264.876 to 268.812
+     - y 263.340 to 268.044
    * - ``ring_rst_n``, ``rst_n``
      - 2
      - west
      - M4
-     - y 268.908 and 269.004
+     - y 268.428 and 268.716
    * - ``ctl_stop``, ``ctl_start``
      - 2
      - west
      - M4
-     - y 269.484 and 269.580
+     - y 269.292 and 269.004
    * - ``scan_clk``, ``test_mode``
      - 2
      - south
@@ -186,8 +190,8 @@ Coordinates are in um from the die's lower left corner.
      - 64
      - south
      - M5
-     - below the tile columns: x 137.6 to 139.0 (tiles 0 and 2), 280.3 to
-       282.3 (tiles 1 and 3), 331.4 to 333.4 (tiles 5 and 7), 475.3 to 476.7
+     - below the tile columns: x 137.6 to 139.0 (tiles 0 and 2), 280.2 to
+       282.3 (tiles 1 and 3), 331.1 to 333.3 (tiles 5 and 7), 475.3 to 476.7
        (tiles 4 and 6)
 
 The west pins enter the middle channel between the two rows of tiles, and the
@@ -375,9 +379,9 @@ when its select changes under a high clock.
 One tree starts at each mux. The chip's tree must balance the ``clk`` pins of
 all copies against the chip's registers, taking each copy's insertion delay
 below. The timing models carry the trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``clk`` and ``ring_clk`` (``clk`` at SS 544.9 to
-671.9 ps, at FF 325.8 to 399.1 ps, rising edge at a 40 ps transition, views
-of the ffd649c clone above). ``scan_clk`` has none, because the models are
+``max_clock_tree_path`` of ``clk`` and ``ring_clk`` (``clk`` at SS 453.0 to
+604.5 ps, at FF 285.2 to 373.2 ps, rising edge at a 40 ps transition, views
+of 282e30f above). ``scan_clk`` has none, because the models are
 of mode ``func``.
 
 .. list-table::
@@ -392,39 +396,39 @@ of mode ``func``.
      - Limit, SS TT FF
    * - ``core_clk``, ``func``
      - skew
-     - 69.6 ps
-     - 52.2 ps
-     - 43.0 ps
+     - 74.6 ps
+     - 53.7 ps
+     - 46.0 ps
      - 90, 70, 60 ps
    * - ``core_clk``, ``func``
      - insertion delay
-     - 659.4 ps
-     - 489.0 ps
-     - 393.1 ps
+     - 604.5 ps
+     - 453.2 ps
+     - 367.4 ps
      - 750, 550, 450 ps
    * - ``ring_clk``, ``func``
      - earliest to latest arrival
-     - 455.3 to 486.4 ps
-     - 331.4 to 352.0 ps
-     - 262.1 to 277.9 ps
+     - 401.9 to 428.8 ps
+     - 293.5 to 311.3 ps
+     - 232.5 to 246.0 ps
      - none
    * - ``scan_clk``, ``shift``
      - skew
-     - 82.5 ps
+     - 74.6 ps
      - 53.7 ps
-     - 43.0 ps
+     - 46.0 ps
      - none
    * - ``scan_clk``, ``shift``
      - insertion delay
-     - 672.5 ps
-     - 494.6 ps
-     - 395.0 ps
+     - 686.6 ps
+     - 510.0 ps
+     - 410.1 ps
      - none
 
-The figures come from ``make flat-timing`` on the layout of 5b3bb4d, in the
-CI run of 1e585fd, with all tile copies timed flat. The ``ring_clk`` row is
-read from the views' ``min_clock_tree_path`` and ``max_clock_tree_path``
-(rising edge, 40 ps transition, ffd649c clone above), since flat timing
+The figures come from ``make flat-timing`` on the layout of 282e30f, with all
+tile copies timed flat. The ``ring_clk`` row is read from the views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` (rising edge, 40 ps
+transition, views of 282e30f above), since flat timing
 reports no ``ring_clk`` range. Skew is the latest less the earliest late arrival
 at the registers of the top and all tiles, and insertion delay their mean
 arrival. The SRAMs' clock pins are left out of both.
@@ -450,15 +454,16 @@ arc), and ``link_in_ready`` comes from a register and does not depend on
 ``link_in_valid`` in the same cycle.
 
 Time the link between two copies with the timing models rather than the
-budgets. In the SS view of the ffd649c clone above, with a 40 ps transition
-at ``clk`` and at the inputs and 11.52 fF on each output, the link outputs
-switch at most 0.927 ns after the edge at ``clk`` (``link_in_ready``), and
-the link inputs need their data at most 0.284 ns after the next edge
-(``link_in_valid``). Two copies whose ``clk`` pins see the same edge thus
-leave about 0.26 ns for the wire, the skew between the two pins and your
+budgets. In the SS view of 282e30f above, with a 40 ps transition at ``clk``
+and at the inputs and 11.52 fF on each output, the link outputs switch at
+most 0.870 ns after the edge at ``clk`` (``link_in_ready``), and the link
+inputs need their data at most 0.261 ns after the next edge
+(``link_in_data[31]``). Two copies whose ``clk`` pins see the same edge thus
+leave about 0.29 ns for the wire, the skew between the two pins and your
 clock uncertainty. In the FF view, under the same conditions, the earliest
-link output switches 0.461 ns after the edge, 0.149 ns later than the largest
-hold requirement of a link input (0.312 ns, ``link_in_valid``).
+link output switches 0.426 ns after the edge (``link_out_valid``), 0.140 ns
+later than the largest hold requirement of a link input (0.286 ns,
+``link_out_ready``).
 
 Of the neighbor's protocol, *Cluster interface* asks that it sends as many
 words as this copy's schedule consumes, in the same order, and counts a word
@@ -570,35 +575,34 @@ that tile chain and leaves the tile's ``scan_out[i mod 8]`` for
 ``scan_out[i]``. The chains are stitched by location after global placement,
 and again after the clock tree, where each tile's share of the top's flops is
 ordered by clock gate, leaf net and place. A later layout can order and divide
-them differently. The lengths below are those of the layout of 5b3bb4d, walked
-from its netlists with the chain walker of ``make scan-sim-cluster``, and the
-ECO layout of 4101344 has the same. Read them again from each new layout.
+them differently. The lengths below are those of the layout of 282e30f,
+walked from its netlists with the chain walker of ``make scan-sim-cluster``.
+Read them again from each new layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 16 16 16 36
 
-   * - i mod 8
+   * - Chains i
      - Top segment
      - Tile chain
      - Chain
      - Data at ``scan_out[i]``
-   * - 0, 1, 3, 4, 6
+   * - even i, and 33, 35 and 37
      - 260 flops
      - 801 flops
      - 1,061 flops
      - inverted
-   * - 2, 5, 7
+   * - odd i but 33, 35 and 37
      - 261 flops
      - 801 flops
      - 1,062 flops
      - as shifted in
 
-The pattern repeats for each tile. The chains hold 67,928 flops, 16,664 of
-the top and 6,408 of each tile. Because each flop passes its inverted output
-to the next, a chain of odd length inverts its data. The scan shift simulation
-passed through all 64 chains of the final netlists of 4101344 (on its own
-build) and of 5b3bb4d (in the CI run of 1e585fd).
+The chains hold 67,933 flops, 16,669 of the top and 6,408 of each tile.
+Because each flop passes its inverted output to the next, a chain of odd
+length inverts its data. The scan shift simulation passed through all 64
+chains of the final netlists of 282e30f.
 
 Scan protocol
 -------------

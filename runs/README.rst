@@ -550,6 +550,36 @@ and ``closure.rst`` explain.
      - 0
      - 10,722
      - Power and area recovery
+   * - 282e30f
+     - tile
+     - whole sign-off of the layout of 0e3e53e: SIGNOFF PASS, setup +51.1 ps at SS, hold +5.7 ps at FF, 17.60 mW, IR 0.152% VDD and 0.144% VSS, 39,950 cells, 434 hold buffers
+     - +51.1
+     - 0
+     - +5.7
+     - n/a
+     - 0
+     - 6,077
+     - Ring bridge across a core reset
+   * - 1778abf
+     - cluster
+     - to the hold ECO, ring bridge holds its acknowledge payload after a core reset: 59,403 cells, 994 hold buffers, flat skew 71.7 ps, insertion 602.4 ps, flat setup +27.0 ps, hold +5.8 ps; whole sign-off stopped after crossings failed (``request_q`` last in a scan segment before ``u_tile_2``)
+     - +27.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,698
+     - Ring bridge across a core reset
+   * - 282e30f
+     - cluster
+     - to the hold ECO, no scan segment ends on a flop that feeds a synchronizer: 59,667 cells, 1,069 hold buffers, flat skew 74.6 ps, insertion 604.5 ps, flat setup +40.5 ps, hold +5.8 ps; whole sign-off running when this row was written
+     - +38.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,750
+     - Ring bridge across a core reset
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy
