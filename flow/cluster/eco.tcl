@@ -71,6 +71,34 @@ if {$shift_hold_before < $hold_margin} {
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Put a buffer back between each data input port and its logic. Setup repair after placement can
+# take a port buffer out (ring_in_valid met an AND gate directly in the layout of 282e30f), and
+# sign-off wants one at every port. The clock ports feed the clock muxes, and the test ports are
+# constants in both modes' case analysis.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk ring_clk scan_clk test_mode scan_en}} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer
+        puts "eco: buffer put back at input port $name"
+        incr port_buffers
+    }
+}
+puts "eco: $port_buffers port buffers put back"
 detailed_placement
 check_placement
 
