@@ -12,14 +12,14 @@ below them, and the spine with the sequencers, crossbar, link, ring node and
 BIST runs down the centre.
 
 The ports and protocols are specified in *Cluster interface* and the
-registers in *Ring registers*. These notes describe the layouts of 282e30f,
+registers in *Ring registers*. These notes describe the layouts of 548126b,
 which are to become release 1.1 and are not released: the cluster laid out on
-282e30f and the tile laid out on 0e3e53e, unchanged since. Release 1.0, the
-release run on ffd649c, is described by these notes at that commit. The
-figures below come from the whole sign-off of both levels on 282e30f and from
-the project's own checks on the same build (record *Ring bridge across a core
-reset*), unless a row names another run. What sign-off does not cover is
-listed under What is not signed off.
+282e30f with its hold ECO run again on 548126b, and the tile laid out on
+0e3e53e, unchanged since. The cluster's layout is not signed off yet (see What
+is not signed off). Release 1.0, the release run on ffd649c, is described by
+these notes at that commit. The figures below come from the runs on 282e30f
+and 548126b and the project's own checks on the same builds (record *Ring
+bridge across a core reset*), each named with its run.
 
 
 Hand-off set
@@ -29,11 +29,13 @@ Hand-off set
 ``build/handoff/epc_cluster`` and ``build/handoff/epc_tile``, with a
 ``SHA256SUMS`` file of digests in each. The cluster's files come from its last
 stage, the hold ECO on the routed layout (``8_eco``), and the tile's from its
-routed layout (``7_route``). Built on 282e30f, the cluster's set is the
-layout of 282e30f and the tile's that of 0e3e53e. On ffd649c it is the
+routed layout (``7_route``). Built on 548126b, the cluster's set is the
+layout of 548126b and the tile's that of 0e3e53e. On ffd649c it is the
 release 1.0 set, the cluster's layout of 5b3bb4d and the tile's of af7fc8d.
 The timing models and the link figures below were read from the views that
-``make handoff`` wrote on 282e30f in the build of the sign-off runs.
+``make handoff`` wrote on 282e30f. The ECO of 548126b adds only four input
+port buffers (``ring_in_valid``, ``scan_in[6]``, ``scan_in[38]`` and
+``scan_in[41]``) and leaves the clock trees and the link paths as they were.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +204,9 @@ Routing layers and blockages
 
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7. M1
 holds only cells and the rails, and M8 and M9 carry only the power straps. The
-tile routes on M1 to M6 inside its own outline. The cluster's whole sign-off in
-the release run on ffd649c found no net above M7 and no supply above M9, and
-the tile's none above M6.
+tile routes on M1 to M6 inside its own outline. The cluster's routing check
+on 548126b (``--only``) had not reported at this commit, and the tile's whole
+sign-off on 282e30f found none above M6.
 
 The abstract obstructs M1 to M9 over the whole outline, so no layer up to M9
 is free over the cluster. Route the chip's signals around the copies. Only the
@@ -284,11 +286,13 @@ Current and drop
 ----------------
 
 The peak load is the testbench's sustained workload (run ``workload``, every
-guard true, random truth tables), which the cluster's whole sign-off in
-the release run on ffd649c measured at 447.7 mW, in mode ``func`` at TT between 17,743 and
-20,038 ns of the run. That figure counts each tile at the 25.52 mW of the
-tile's whole sign-off in the same run and 2.0 mW for each of the 96 SRAMs, and it
-is therefore an estimate. The supply is 0.7 V.
+guard true, random truth tables), in mode ``func`` at TT between 17,743 and
+20,038 ns of the run. On 282e30f it comes to about 386.9 mW: 54.1 mW of the
+top's own instances from the instance table of the cluster's power check,
+17.60 mW for each tile from the tile's whole sign-off, and 2.0 mW for each of
+the 96 SRAMs. The cluster's run was stopped before it wrote its figures, so
+the sum is taken from its table, and with the SRAMs' share it is an estimate.
+The supply is 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -299,19 +303,19 @@ is therefore an estimate. The supply is 0.7 V.
      - Current of each rail
      - Mean current of a bump
    * - peak
-     - 447.7 mW
-     - 639.6 mA
-     - 9.69 mA
+     - 386.9 mW
+     - 552.7 mA
+     - 8.37 mA
    * - 1.25 x peak
-     - 559.6 mW
-     - 799.5 mA
-     - 12.11 mA
+     - 483.6 mW
+     - 690.9 mA
+     - 10.47 mA
 
 The currents are the power divided by 0.7 V, shared over the 66 bumps of a
 rail. They are estimates, because 192 mW of the power is the SRAMs' estimate.
-The largest branch current in the top's grid is 7.06 mA at peak (8.83 mA at
-1.25 x peak), on an M9 strap next to a VDD bump (``make ir-maps`` on both whole
-runs).
+The largest branch current in the top's grid is 4.91 mA at peak (6.14 mA at
+1.25 x peak), on an M9 strap of VDD (``make ir-maps`` on both runs of
+282e30f).
 
 .. list-table::
    :header-rows: 1
@@ -322,16 +326,16 @@ runs).
      - VSS
      - Run
    * - top, at peak
-     - 1.27%
-     - 1.36%
-     - cluster whole sign-off, release run on ffd649c
+     - 0.881%
+     - 0.946%
+     - cluster whole run on 282e30f (ir passed; read by ``make ir-maps``)
    * - tile, at peak
-     - 0.195%
-     - 0.189%
-     - tile whole sign-off, release run on ffd649c
+     - 0.152%
+     - 0.144%
+     - tile whole sign-off on 282e30f
    * - both levels, at 1.25 x peak
-     - 1.83%
-     - 1.94%
+     - 1.29%
+     - 1.36%
      - ``make ir-maps`` on both runs, against 3%
 
 Sign-off solves the grid from ideal supplies at the feed points. Any drop in
@@ -602,7 +606,7 @@ Read them again from each new layout.
 The chains hold 67,933 flops, 16,669 of the top and 6,408 of each tile.
 Because each flop passes its inverted output to the next, a chain of odd
 length inverts its data. The scan shift simulation passed through all 64
-chains of the final netlists of 282e30f.
+chains of the final netlists of 282e30f and of 548126b.
 
 Scan protocol
 -------------
@@ -644,9 +648,10 @@ the ring:
 
 The BIST takes 5,120 core cycles for the two March C- passes, and
 ``bist_done`` rises 5,130 core cycles after the write that starts it
-executes. The cluster's whole sign-off in the release run on ffd649c passed
-``bist`` and ``bist_stuck``, which finds a stuck bit in one SRAM model, on
-the RTL and the synthesized and final netlists.
+executes. The cluster's whole run on 282e30f passed ``bist`` and
+``bist_stuck``, which finds a stuck bit in one SRAM model, on the RTL and the
+synthesized and final netlists, and ``make bist-sim-cluster`` passed both on
+its final netlist.
 
 
 What is not signed off
@@ -661,14 +666,16 @@ What is not signed off
      - Run
    * - Tile
      - SIGNOFF PASS.
-     - tile whole sign-off, release run on ffd649c
+     - tile whole sign-off on 282e30f
    * - Cluster, the layout that the hand-off carries
-     - SIGNOFF PASS: DRC, LVS, equivalence, gate-level simulation, routing,
-       electrical (worst slew 0.282 ns against 0.32), slack (setup +22.5 ps
-       at SS, hold +6.7 ps at FF), power (447.7 mW), IR (1.27% and 1.36% at
-       peak) and the goals passed. The rows below say what these checks
-       leave out.
-     - cluster whole sign-off, release run on ffd649c
+     - Not signed off. The whole run on 282e30f was stopped by the machine's
+       out-of-memory killer before its verdict. It passed DRC, LVS,
+       equivalence, gate-level simulation, crossings, power, IR, slack and
+       clocks, and failed electrical on one input port without a buffer
+       (``ring_in_valid``), which the ECO of 548126b mends. On 548126b
+       equivalence passed, and the other checks of its ``--only`` run had not reported at this commit. Routing, levels and the goals await a whole run. The
+       rows below say what the checks leave out.
+     - cluster whole run on 282e30f, ``--only`` run on 548126b
    * - SRAM timing
      - Estimate. The kit gives a typical view only, used at every corner with
        a 10% derate.
@@ -677,7 +684,7 @@ What is not signed off
      - Estimate. Each SRAM counts 2.0 mW at full read rate, because the kit's
        SRAM carries no real power data. Activity comes from a simulation
        without cell delays, so glitch power is left out.
-     - cluster whole sign-off, release run on ffd649c
+     - cluster whole run on 282e30f
    * - SRAM layout
      - Black box in the GDS, because the kit draws no layout for it. DRC and
        LVS took it as its LEF pins. You must merge a real macro before tape-out.
@@ -685,9 +692,9 @@ What is not signed off
    * - DRC and LVS depth
      - The kit has no LVS deck, so LVS traced the metal to the cells' pins
        without extracting devices, and the tile was traced to its pins. DRC ran
-       on 670 of the die's 3,348 windows and left 498,606 markers in 13 rules
+       on 670 of the die's 3,348 windows and left 492,810 markers in 13 rules
        that stock blocks break too. The kit has no antenna rules.
-     - cluster whole sign-off, release run on ffd649c
+     - cluster whole run on 282e30f
    * - Scan capture
      - Neither timed nor simulated, and no patterns exist.
      - none

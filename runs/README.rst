@@ -572,7 +572,17 @@ and ``closure.rst`` explain.
      - Ring bridge across a core reset
    * - 282e30f
      - cluster
-     - to the hold ECO, no scan segment ends on a flop that feeds a synchronizer: 59,667 cells, 1,069 hold buffers, flat skew 74.6 ps, insertion 604.5 ps, flat setup +40.5 ps, hold +5.8 ps; whole sign-off running when this row was written
+     - to the hold ECO, no scan segment ends on a flop that feeds a synchronizer: 59,667 cells, 1,069 hold buffers, flat skew 74.6 ps, insertion 604.5 ps, flat setup +40.5 ps, hold +5.8 ps; whole sign-off killed by the out-of-memory killer after 29 checks, all passed but electrical (no buffer at ``ring_in_valid``)
+     - +38.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,750
+     - Ring bridge across a core reset
+   * - 548126b
+     - cluster
+     - hold ECO again, four input port buffers put back: 59,671 cells, 1,069 hold buffers, flat setup +40.5 ps, hold +5.8 ps, skew 74.6 ps; sign-off ``--only`` run not reported at this commit
      - +38.7
      - 0
      - +12.1

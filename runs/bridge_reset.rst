@@ -152,3 +152,40 @@ there. The tile's run took 50 minutes (02:20 to 03:10 UTC, 2026-12-24)::
 IR 0.152% of VDD and 0.144% of VSS at peak (limit 0.48%), DRC (36 windows),
 LVS and routing clean, outline 9,405.8 um2. Its mutants left survivors 3 and
 16, as listed in record *Power and area recovery*.
+
+The cluster's whole run started at 03:10 after the tile's. It reported 29
+checks (2 not applicable) and was then killed by the kernel's out-of-memory
+killer at about 06:37 (``Out of memory: Killed process 28291 (python3) ...
+anon-rss:19098588kB``), while the ``--only`` run below and a scan shift
+simulation shared the machine's 47 GB. It wrote no verdict, figures or
+``report.json``; routing, levels, goals and record never reported. What it
+reported::
+
+    PASS  drc          3 of 3 items passed, 5287 s
+            note: 492810 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  lvs          7 of 7 items passed, 7145 s
+    PASS  ir           2 of 2 items passed, 9518 s
+    FAIL  electrical   12 of 13 items passed, 10514 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_valid
+    PASS  slack        48 of 48 items passed, 10525 s
+    PASS  clocks       13 of 13 items passed, 12236 s
+
+with lock, size, structure, design, equiv, rtl, bench (17 runs, the new
+``reset_core`` included), coverage, crossings, gatesim, placement, mutants,
+power (``each epc_tile counts with the 17.6 mW of its own run``), grid,
+macros, parasitics, corners, exceptions, constrained and sdc passing.
+``make ir-maps`` read its IR solution: 0.881% of VDD and 0.946% of VSS at
+peak, and with the tile 1.29% and 1.36% at 1.25 x peak (at most 3%). Its
+power figure was not written; the power check's instance table sums to
+54.1 mW for the top's own instances, so with 96 x 2.0 mW of SRAMs and
+8 x 17.60 mW of tiles the cluster comes to about 386.9 mW (447.7 mW in 1.0).
+
+The placed netlist had a buffer on ``ring_in_valid`` (``rebuffer443``), and
+setup repair after placement took it out. The hold ECO of 548126b puts a
+``BUFx2`` back at every input port other than the clock and test ports whose
+net loads anything but a buffer; on the routed layout of 282e30f it put back
+four (``ring_in_valid``, ``scan_in[6]``, ``scan_in[38]``, ``scan_in[41]``),
+routed 987 nets again without a violation, and left the flow's slacks as they
+were (setup +38.7 ps at SS, hold +12.1 ps at FF, 59,671 cells, 1,069 hold
+buffers). Flat timing (6 of 6, the same figures), the scan shift through all
+64 chains and the cluster's floorplan check passed on it.
