@@ -673,7 +673,7 @@ What is not signed off
        equivalence, gate-level simulation, crossings, power, IR, slack and
        clocks, and failed electrical on one input port without a buffer
        (``ring_in_valid``), which the ECO of 548126b mends. On 548126b
-       equivalence passed, and the other checks of its ``--only`` run had not reported at this commit. Routing, levels and the goals await a whole run. The
+       equivalence, LVS and DRC passed in an ``--only`` run, whose electrical, slack, routing and clocks checks had not reported at this commit. Routing, levels and the goals await a whole run. The
        rows below say what the checks leave out.
      - cluster whole run on 282e30f, ``--only`` run on 548126b
    * - SRAM timing

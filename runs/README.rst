@@ -582,7 +582,7 @@ and ``closure.rst`` explain.
      - Ring bridge across a core reset
    * - 548126b
      - cluster
-     - hold ECO again, four input port buffers put back: 59,671 cells, 1,069 hold buffers, flat setup +40.5 ps, hold +5.8 ps, skew 74.6 ps; sign-off ``--only`` run not reported at this commit
+     - hold ECO again, four input port buffers put back: 59,671 cells, 1,069 hold buffers, flat setup +40.5 ps, hold +5.8 ps, skew 74.6 ps; sign-off ``--only``: equivalence, LVS and DRC pass, electrical, slack, routing and clocks not reported at this commit
      - +38.7
      - 0
      - +12.1

@@ -189,3 +189,12 @@ routed 987 nets again without a violation, and left the flow's slacks as they
 were (setup +38.7 ps at SS, hold +12.1 ps at FF, 59,671 cells, 1,069 hold
 buffers). Flat timing (6 of 6, the same figures), the scan shift through all
 64 chains and the cluster's floorplan check passed on it.
+
+A ``signoff run --only electrical,slack,routing,equiv,drc,lvs,clocks`` on
+548126b (``build/signoff_cluster_eco``, 10 cores, from 06:18) passed equiv
+(212 s), lvs (4,608 s) and drc (5,213 s, 670 windows). Its electrical, slack,
+routing and clocks checks had not reported at 07:46, when this record was
+written, so no run has yet judged the port buffers on that layout, and no
+whole run has judged it at all. What was not run on 548126b: the whole
+sign-off, the views and ``make handoff`` (read on 282e30f), and the BIST
+simulation on its final netlist.
