@@ -275,6 +275,11 @@ Survivors and their answers
        reset
      - ``stores``: two core resets of 5 and 6 cycles while stopped, with the last step before
        them toggling state 63; caught
+   * - cluster 6
+     - ``clock_gate.sv:10``, the clock of state group 0 of lane 20 of tile 2 inverted, so the group
+       loads half a cycle early
+     - ``stores``: every state address read with ``ld``, inverted and written back in one step
+       with ``st``, the result also written to a net with ``wr``; ``state_update``, caught
    * - cluster 17
      - ``reset_sync.sv:25``, the link's synchronized reset ignores ``test_mode``
      - ``reset_core``: both resets asserted in test mode, with ``link_in_ready`` and
@@ -332,6 +337,11 @@ Survivors and their answers
    * - tile 12
      - ``epc_lane.sv:174``, net 40 of lane 20 takes every result (third tile run)
      - ``stores``: phase 2 reads each net one step earlier than phase 1; caught
+   * - tile 16
+     - ``epc_lane.sv:186``, ``result_hit[40]`` of lane 20 stuck at 1, so net 40 takes every
+       result written to its group
+     - ``stores``: every net written with one value and the last net of its group with the
+       other, then read back; ``net_groups``, caught
 
 Tile mutant 1 survived every tile run. An inverted hold term shows only at a state address that
 holds a 1 across a step, and the sweep in ``stores`` leaves 1, the even addresses 46 to 56, 59, 61
@@ -351,6 +361,21 @@ passed the copies at addresses
     state_hold: link_out word 11 (slot 146): seen flag 1 data 00100004, expected flag 1 data 00000000 known ffffffff
 
 No mutant run of sign-off has included ``state_hold`` yet.
+
+State updates and net groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``stores`` now ends with ``state_update`` and ``net_groups``, which can also be selected
+alone. They cover all 64 state addresses and all 128 nets of every lane of every tile, in two
+emulated clocks with the values inverted in the second. Copies of the RTL with cluster mutant 6
+and tile mutant 16 (planted in tile 0) passed ``stores`` before and fail it now at seed 1, each in
+bit 20 of its tile's flag word in both clocks, while the real RTL passes and the run grows from
+42,993 to 76,753 cycles::
+
+    stores: link_out word 137 (slot 175): seen flag 1 data 00efffff, expected flag 1 data 00ffffff known ffffffff
+    stores: link_out word 151 (slot 217): seen flag 1 data 00efffff, expected flag 1 data 00ffffff known ffffffff
+
+No mutant run of sign-off has included the two programs yet.
 
 Misses and what was not checked
 -------------------------------

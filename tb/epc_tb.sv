@@ -157,20 +157,29 @@ module epc_tb;
         note($sformatf("test %s", test_name));
         power_on();
         case (test_name)
-            "workload":   test_workload();
-            "guards":     test_guards();
-            "exchange":   test_exchange();
-            "stores":     begin test_stores(); test_state_hold(); end
-            "state_hold": test_state_hold();
-            "load":       test_load();
-            "link":       test_link();
-            "control":    test_control();
-            "ring":       test_ring();
-            "reset_core": test_reset_core();
-            "reset_ring": test_reset_ring();
-            "bist":       test_bist();
-            "bist_stuck": test_bist_stuck();
-            default:      fail($sformatf("no test named %s", test_name));
+            "workload":     test_workload();
+            "guards":       test_guards();
+            "exchange":     test_exchange();
+            "stores", "state_hold", "state_update", "net_groups": begin
+                // Call each store test once, which keeps the Verilator build of the bench small
+                if (test_name == "stores")
+                    test_stores();
+                if (test_name == "stores" || test_name == "state_hold")
+                    test_state_hold();
+                if (test_name == "stores" || test_name == "state_update")
+                    test_state_update();
+                if (test_name == "stores" || test_name == "net_groups")
+                    test_net_groups();
+            end
+            "load":         test_load();
+            "link":         test_link();
+            "control":      test_control();
+            "ring":         test_ring();
+            "reset_core":   test_reset_core();
+            "reset_ring":   test_reset_ring();
+            "bist":         test_bist();
+            "bist_stuck":   test_bist_stuck();
+            default:        fail($sformatf("no test named %s", test_name));
         endcase
         foreach (model.problems[i])
             fail($sformatf("model: %s", model.problems[i]));

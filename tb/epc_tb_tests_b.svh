@@ -1,4 +1,4 @@
-// Ring, reset and BIST tests
+// Ring, reset, BIST and store tests
 
 localparam logic [15:0] CHIP_ID           = 16'hEC01;
 localparam logic [15:0] CHIP_CONFIG       = {4'h0, 4'(TILES), 8'(LANES)};
@@ -1205,4 +1205,231 @@ task automatic ring_collisions();
     model.guard_miss = 16'(TILES);
     check_registers();
     ring_gap_percent = 10;
+endtask
+
+// Store tests with a folded pass flag. Every lane of every tile runs the same steps after the
+// link bit is received at step 12, and the flag in state address 0 is an AND of matches when
+// the bit is 0 and an OR of mismatches when it is 1. Two emulated clocks run, the second with
+// every value inverted, so a flag stuck at either value fails one of them.
+
+localparam int FOLD_LINK_SLOT = 8;
+localparam int FOLD_RECEIVE   = FOLD_LINK_SLOT + 4;
+localparam int FOLD_INVERT    = 96;
+localparam int FOLD_FLAG      = 0;
+
+// Result is the value, inverted by the link bit in the given net
+function automatic lane_instr_t fold_write(input int invert_net, input bit value, input int target,
+                                           input bit to_net, input bit to_state);
+    lane_instr_t word;
+    word       = '0;
+    word.src_a = 7'(invert_net);
+    word.truth = value ? 16'h5555 : 16'hAAAA;
+    word.wr    = to_net;
+    word.st    = to_state;
+    word.dst   = 7'(target);
+    return word;
+endfunction
+
+// Compare two nets with their values under the link bit and fold the outcome into the flag;
+// the first check of a program starts the flag
+function automatic lane_instr_t fold_check(input int invert_net, input int net_a, input bit value_a,
+                                           input int net_b, input bit value_b, input bit first);
+    lane_instr_t word;
+    bit          invert;
+    bit          flag;
+    bit          match;
+    word       = '0;
+    word.src_a = 7'(net_a);
+    word.src_b = 7'(net_b);
+    word.src_c = 7'(invert_net);
+    word.ld    = 1'b1;
+    word.src_d = 7'(FOLD_FLAG);
+    word.st    = 1'b1;
+    word.dst   = 7'(FOLD_FLAG);
+    for (int i = 0; i < 16; i++) begin
+        invert = i[2];
+        flag   = first ? !invert : i[3];
+        match  = (i[0] == (value_a ^ invert)) && (i[1] == (value_b ^ invert));
+        word.truth[i] = invert ? (flag || !match) : (flag && match);
+    end
+    return word;
+endfunction
+
+// Check the nets two to a step, the last one twice when their number is odd
+function automatic void fold_checks(ref lane_instr_t steps[$], input int invert_net, ref int nets[$],
+                                    ref bit values[$], ref bit started);
+    int last;
+    for (int i = 0; i < nets.size(); i += 2) begin
+        last = (i + 1 < nets.size()) ? i + 1 : i;
+        steps.push_back(fold_check(invert_net, nets[i], values[i], nets[last], values[last], !started));
+        started = 1'b1;
+    end
+    nets.delete();
+    values.delete();
+endfunction
+
+// First send step, also the slot of tile 0's flags
+function automatic int fold_send(input lane_instr_t steps[$]);
+    return FOLD_RECEIVE + 1 + steps.size();
+endfunction
+
+// The steps after the sends form one block whose guard is the result of the receive step in
+// lane 0, which is 0, so their rows are never read and need no load
+function automatic epc_program fold_program(input lane_instr_t steps[$]);
+    epc_program  image;
+    lane_instr_t word;
+    int          send;
+    image = new();
+    send  = fold_send(steps);
+    for (int s = 0; s < send + TILES; s++)
+        for (int l = 0; l < LANES; l++) begin
+            word = '0;
+            if (s == FOLD_RECEIVE) begin
+                word       = lane_receive(FOLD_INVERT % 32, FOLD_INVERT / 32);
+                word.guard = (l == 0);
+            end else if (s > FOLD_RECEIVE && s < send) begin
+                word = steps[s - FOLD_RECEIVE - 1];
+            end else if (s >= send) begin
+                word      = lane_state_op(FOLD_FLAG, 0, 16'hFF00);
+                word.st   = 1'b0;
+                word.xo   = 1'b1;
+                word.xsel = 5'(l);
+            end
+            image.set_lane_all(s, l, word);
+        end
+    image.set_block_all(ENTRIES - 1, block(FOLD_RECEIVE, send + TILES, STEPS - 1));
+
+    // Every tile takes the link word; tile t shows its flags at slot send + t
+    for (int d = 0; d < TILES; d++)
+        image.route(FOLD_LINK_SLOT, d, SOURCE_LINK);
+    for (int t = 0; t < TILES; t++)
+        image.route(send + t, DEST_LINK, t);
+    return image;
+endfunction
+
+task automatic fold_run(input string name, input lane_instr_t steps[$]);
+    longint first_clock;
+    bit     invert [2];
+    int     send;
+
+    note($sformatf("%s: loading %0d steps", name, fold_send(steps) + TILES));
+    load_program(fold_program(steps));
+    link_ready_mode = READY_ALWAYS;
+    link_gap_max    = 0;
+
+    // Put the link bit in the bit that the receive step takes
+    invert = '{1'b0, 1'b1};
+    foreach (invert[c])
+        run_words.push_back({1'b1, 32'($urandom) & ~(32'd1 << (FOLD_INVERT % 32))
+                             | 32'(invert[c]) << (FOLD_INVERT % 32)});
+    first_clock = model.emulated_clocks;
+    note($sformatf("%s: two emulated clocks, the second with every value inverted", name));
+    run_clocks(2);
+
+    // Every lane of every tile sends 1 from the AND of matches and 0 from the OR of mismatches
+    send = fold_send(steps);
+    for (int c = 0; c < 2; c++)
+        for (int t = 0; t < TILES; t++)
+            check_intent(first_clock + c, send + t, 1'b1, 32'h00FF_FFFF,
+                         invert[c] ? 32'h0000_0000 : 32'h00FF_FFFF);
+    check_registers();
+endtask
+
+// State update: a step that reads a state address with ld, inverts it and writes the result to
+// the same state address with st and to a net with wr. The operand is read in the cycle of the
+// step and the store is written at the edge that ends it, so the net must take the inverse of
+// the value held before the step. A state group that loaded half a cycle early would show the
+// written value on the operand, and the net would get the old value back.
+
+function automatic lane_instr_t state_update_step(input int address);
+    lane_instr_t word;
+    word = lane_state_op(address, address, 16'h00FF);
+    word.wr = 1'b1;
+    return word;
+endfunction
+
+function automatic void state_update_steps(ref lane_instr_t steps[$]);
+    int nets [$];
+    bit values [$];
+    bit started;
+
+    // Set each state address to the parity of its address
+    for (int a = 0; a < STATES; a++)
+        steps.push_back(fold_write(FOLD_INVERT, ^6'(a), a, 1'b0, 1'b1));
+
+    // Invert each address in place, with the result also in net a
+    for (int a = 0; a < STATES; a++)
+        steps.push_back(state_update_step(a));
+
+    // Check the nets
+    for (int a = 0; a < STATES; a++) begin
+        nets.push_back(a);
+        values.push_back(!(^6'(a)));
+    end
+    started = 1'b0;
+    fold_checks(steps, FOLD_INVERT, nets, values, started);
+endfunction
+
+task automatic test_state_update();
+    lane_instr_t steps [$];
+    state_update_steps(steps);
+    fold_run("state_update", steps);
+endtask
+
+// Net groups: each net of a group is written with one value and the group's last net with the
+// other, so a net that took every result written to its group would end with the last net's
+// value. The last net is checked before that, after the group's first net was written with the
+// other value. Net 96 holds the link bit while groups 0 to 2 are swept, and net 0 while group 3
+// is.
+
+localparam int GROUP_SIZE = 32;
+
+function automatic void net_group_sweep(ref lane_instr_t steps[$], input int invert_net,
+                                        input int first_group, input int last_group, ref bit started);
+    int nets [$];
+    bit values [$];
+    int base;
+
+    // Write the last net of each group, then its first net with the other value
+    for (int g = first_group; g <= last_group; g++) begin
+        base = GROUP_SIZE * g;
+        steps.push_back(fold_write(invert_net, 1'b1, base + GROUP_SIZE - 1, 1'b1, 1'b0));
+        steps.push_back(fold_write(invert_net, 1'b0, base, 1'b1, 1'b0));
+        nets.push_back(base + GROUP_SIZE - 1);
+        values.push_back(1'b1);
+    end
+    fold_checks(steps, invert_net, nets, values, started);
+
+    // Write every net in order, the last of each group with the other value
+    for (int g = first_group; g <= last_group; g++)
+        for (int n = 0; n < GROUP_SIZE; n++) begin
+            steps.push_back(fold_write(invert_net, n == GROUP_SIZE - 1, GROUP_SIZE * g + n, 1'b1, 1'b0));
+            nets.push_back(GROUP_SIZE * g + n);
+            values.push_back(n == GROUP_SIZE - 1);
+        end
+    fold_checks(steps, invert_net, nets, values, started);
+endfunction
+
+function automatic void net_group_steps(ref lane_instr_t steps[$]);
+    lane_instr_t word;
+    bit          started;
+
+    started = 1'b0;
+    net_group_sweep(steps, FOLD_INVERT, 0, NETS / GROUP_SIZE - 2, started);
+
+    // Copy the link bit to net 0
+    word       = '0;
+    word.src_a = 7'(FOLD_INVERT);
+    word.truth = 16'hAAAA;
+    word.wr    = 1'b1;
+    word.dst   = 7'd0;
+    steps.push_back(word);
+
+    net_group_sweep(steps, 0, NETS / GROUP_SIZE - 1, NETS / GROUP_SIZE - 1, started);
+endfunction
+
+task automatic test_net_groups();
+    lane_instr_t steps [$];
+    net_group_steps(steps);
+    fold_run("net_groups", steps);
 endtask
