@@ -12,14 +12,13 @@ below them, and the spine with the sequencers, crossbar, link, ring node and
 BIST runs down the centre.
 
 The ports and protocols are specified in *Cluster interface* and the
-registers in *Ring registers*. These notes describe the layouts of 548126b,
-which are to become release 1.1 and are not released: the cluster laid out on
-282e30f with its hold ECO run again on 548126b, and the tile laid out on
-0e3e53e, unchanged since. The cluster's layout is not signed off yet (see What
-is not signed off). Release 1.0, the release run on ffd649c, is described by
-these notes at that commit. The figures below come from the runs on 282e30f
-and 548126b and the project's own checks on the same builds (record *Ring
-bridge across a core reset*), each named with its run.
+registers in *Ring registers*. These notes describe release 1.1, signed off
+by ``make signoff`` on 5c159f5 (record *Release run*): the cluster laid out
+on 282e30f with its hold ECO run again on 548126b, and the tile laid out on
+0e3e53e. Release 1.0, the release run on ffd649c, is described by these
+notes at that commit. Figures named with the runs on 282e30f or 548126b come
+from the same layouts, which the release run rebuilt byte for byte (record
+*Ring bridge across a core reset*).
 
 
 Hand-off set
@@ -205,8 +204,8 @@ Routing layers and blockages
 The top routes its signals on M2 to M7 and its clock trees on M4 to M7. M1
 holds only cells and the rails, and M8 and M9 carry only the power straps. The
 tile routes on M1 to M6 inside its own outline. The cluster's routing check
-on 548126b (``--only``) had not reported at this commit, and the tile's whole
-sign-off on 282e30f found none above M6.
+in the release run on 5c159f5 found no net above M7, and the tile's whole
+sign-off found none above M6.
 
 The abstract obstructs M1 to M9 over the whole outline, so no layer up to M9
 is free over the cluster. Route the chip's signals around the copies. Only the
@@ -287,11 +286,10 @@ Current and drop
 
 The peak load is the testbench's sustained workload (run ``workload``, every
 guard true, random truth tables), in mode ``func`` at TT between 17,743 and
-20,038 ns of the run. On 282e30f it comes to about 386.9 mW: 54.1 mW of the
-top's own instances from the instance table of the cluster's power check,
-17.60 mW for each tile from the tile's whole sign-off, and 2.0 mW for each of
-the 96 SRAMs. The cluster's run was stopped before it wrote its figures, so
-the sum is taken from its table, and with the SRAMs' share it is an estimate.
+20,038 ns of the run. The cluster's power check in the release run on
+5c159f5 gives 386.85 mW, counting 17.60 mW for each tile from the tile's own
+run and 2.0 mW for each of the 96 SRAMs, so with the SRAMs' share it is an
+estimate.
 The supply is 0.7 V.
 
 .. list-table::
@@ -666,16 +664,12 @@ What is not signed off
      - Run
    * - Tile
      - SIGNOFF PASS.
-     - tile whole sign-off on 282e30f
+     - release run on 5c159f5 (and the tile whole sign-off on 282e30f)
    * - Cluster, the layout that the hand-off carries
-     - Not signed off. The whole run on 282e30f was stopped by the machine's
-       out-of-memory killer before its verdict. It passed DRC, LVS,
-       equivalence, gate-level simulation, crossings, power, IR, slack and
-       clocks, and failed electrical on one input port without a buffer
-       (``ring_in_valid``), which the ECO of 548126b mends. On 548126b
-       equivalence, LVS and DRC passed in an ``--only`` run, whose electrical, slack, routing and clocks checks had not reported at this commit. Routing, levels and the goals await a whole run. The
-       rows below say what the checks leave out.
-     - cluster whole run on 282e30f, ``--only`` run on 548126b
+     - SIGNOFF PASS, 30 checks passed, DRC, LVS, routing, electrical, slack,
+       IR and the outline goal among them. The rows below say what the checks
+       leave out.
+     - release run on 5c159f5
    * - SRAM timing
      - Estimate. The kit gives a typical view only, used at every corner with
        a 10% derate.

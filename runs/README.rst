@@ -590,6 +590,16 @@ and ``closure.rst`` explain.
      - 0
      - 10,750
      - Ring bridge across a core reset
+   * - 5c159f5
+     - both
+     - release 1.1, make signoff from a fresh clone: SIGNOFF PASS at both levels, own checks 9 of 9 pass, layouts of 548126b byte for byte; cluster sign-off setup +72.2 ps, hold +1.1 ps, 386.85 mW, IR 0.881% / 0.946%
+     - +72.2
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 10,750
+     - Release run
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy

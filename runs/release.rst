@@ -1,8 +1,69 @@
 Release run
 ===========
 
-Release 1.0 is the run on ffd649c below. The first run, on 7357e48, follows
-it.
+Release 1.1 is the run on 5c159f5 and release 1.0 the run on ffd649c below.
+The first run, on 7357e48, follows them.
+
+Release 1.1: 5c159f5
+--------------------
+
+``make signoff`` ran on 5c159f5 on 2026-12-24 from 08:46 UTC, in a fresh
+clone with an empty build folder under ``/var/cache``, on the same machine
+(15 cores, 47 GB), with ``signoff/pending`` empty. Beside it ran ``make
+handoff`` in the same clone at the lowest priority, and a testbench change in
+a clone of its own (at most three threads, no sign-off run).
+
+The flows took 25 minutes (08:46 to 09:11). The tile's ``7_route`` and the
+cluster's ``8_eco`` DEF and netlist have the same SHA-256 digests as the
+548126b build. The tile's whole run took 46 minutes (09:11 to 09:57)::
+
+    figures: ... synth_cells=36250 die_area_um2=9405.8 ... cell_area_um2=6077.2 ... power_mw=17.597 period_ns=0.9 setup_slack_ns=0.051074 hold_slack_ns=0.005675 timed_endpoints=26102 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS epc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The cluster's whole run started at 09:57::
+
+    PASS  electrical   13 of 13 items passed, 5678 s
+    PASS  slack        48 of 48 items passed, 5697 s
+    PASS  ir           2 of 2 items passed, 10328 s
+    PASS  routing      6 of 6 items passed, 11895 s
+    figures: ... synth_cells=46545 die_area_um2=3.2575e+05 ... cell_area_um2=10750 wire_length_um=2.5646e+06 power_mw=386.85 period_ns=0.9 setup_slack_ns=0.072214 hold_slack_ns=0.00108 timed_endpoints=1.1946e+05 exceptions=9 excepted_endpoints=78 max_delays_ns=0.9
+    SIGNOFF PASS epc_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+
+=====================  ===========================================================
+Check                  Result
+=====================  ===========================================================
+slack, func            setup +72.2 ps at SS (``scan_in[7]`` to
+                       ``u_bank_0.wdata_q[94]``), hold +1.1 ps at FF
+                       (``u_sequencer_1`` to ``u_sequencer_0``, scan input)
+slack, shift           setup +5,500.9 ps at SS, hold +15.1 ps at SS and +1.1 ps
+                       at FF
+electrical             0 pins over; worst slew 0.286 ns at SS against 0.32
+                       (``load_slew30513/Y``); no port meets logic unbuffered
+clocks                 port skew 33.1 ps at SS (limit 45)
+ir                     0.881% of VDD (6.17 mV, ``u_tile_5``) and 0.946% of VSS
+                       (6.62 mV, ``u_tile_6``) at peak, against 1.92%
+power                  386.8 mW on the workload at TT, 100% of 301,371 pins
+                       annotated
+=====================  ===========================================================
+
+Mutant survivors of the cluster's draw: 6, 22, 96 and 104 (104 is the
+``CYCLES`` snapshot mutant listed as 103 in record *Testbench runs*; 6 was
+not answered there). 34c75db adds tests for cluster survivor 6 and tile
+survivor 16 after this run, so this run did not include them.
+
+The project's own checks, all nine passed on the same build: flat timing 6
+of 6 (func SS setup +40.5 ps, FF hold +5.8 ps, core_clk skew 74.6 ps,
+insertion 604.5 ps at SS), scan shift through 8 and 64 chains, reset X,
+floorplan both, Vt, IR maps (VDD 0.191% + 1.101% = 1.292%, VSS 0.179% +
+1.182% = 1.362% at 1.25 x peak, against 3%) and BIST (bist and bist_stuck)
+on the final netlists. At the end the target printed::
+
+    SIGNOFF PASS epc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS epc_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+
+This is release 1.1: both levels signed off on one commit, with every own
+check passing on the same build. Its core clock skew (74.6 ps) misses the
+1.1 target of no worse than 1.0's 69.6 ps.
 
 Release 1.0: ffd649c
 --------------------

@@ -4,19 +4,19 @@ epc_cluster,bench_cycles_per_emulated_clock,256
 epc_cluster,bench_evaluations_per_cycle,192
 epc_cluster,bench_workload_end_ns,20038
 epc_cluster,bench_workload_start_ns,17743
-epc_cluster,cell_area_um2,10798.5
+epc_cluster,cell_area_um2,10750.1
 epc_cluster,core_area_um2,323285
 epc_cluster,die_area_um2,325753
 epc_cluster,excepted_endpoints,78
 epc_cluster,exceptions,9
-epc_cluster,hold_slack_ns,0.00666
+epc_cluster,hold_slack_ns,0.00108
 epc_cluster,max_delays_ns,0.9
 epc_cluster,period_ns,0.9
-epc_cluster,power_mw,447.724
-epc_cluster,setup_slack_ns,0.022541
-epc_cluster,synth_cells,46437
-epc_cluster,timed_endpoints,119444
-epc_cluster,wire_length_um,2.56591e+06
+epc_cluster,power_mw,386.847
+epc_cluster,setup_slack_ns,0.072214
+epc_cluster,synth_cells,46545
+epc_cluster,timed_endpoints,119464
+epc_cluster,wire_length_um,2.56458e+06
 epc_tile,bench_cycles,23216
 epc_tile,bench_cycles_per_emulated_clock,256
 epc_tile,bench_evaluations_per_cycle,192
