@@ -304,7 +304,7 @@ harmless requests cut by a ring reset (``reset_ring``).
    * - 0x08, 0x0B
      - ``CYCLES``
      - every run but ``bist_stuck``
-     - ``ring``
+     - ``ring`` (0x08 also in ``counter_carry``)
    * - 0x09, 0x0A
      - ``CYCLES``
      - every run but ``bist_stuck``
@@ -338,9 +338,13 @@ least one run. No run checks the following:
 - No run writes 0x09, 0x0A, 0x0C or 0x11 to 0x14, so the rule that a write to
   a read-only register is ignored is checked only at the other read-only
   addresses.
-- No run reaches 65,536 execution cycles (256 emulated clocks). Bits 63:16 of
-  ``CYCLES`` and 31:16 of ``EMUL_CLOCKS``, and the snapshots that hold them,
-  are therefore only read as 0, and the carry out of bit 15 is not checked.
+- Only ``ring`` (its last part, ``counter_carry``, which can also be selected
+  alone) runs past 65,536 execution cycles. It takes a ``CYCLES`` snapshot
+  about 1,500 cycles before the carry out of bit 15, writes 0x08 and reads
+  0x09 to 0x0B as 0 about 1,000 cycles after the carry while the count runs
+  on, then reads 0x08 and finds 0x09 at 1. Bits 63:17 of ``CYCLES`` are read
+  only as 0. No run reaches 65,536 emulated clocks, so bits 31:16 of
+  ``EMUL_CLOCKS`` and their snapshot are read only as 0.
 - No run brings ``DISCARD`` or ``GUARD_MISS`` to their saturation at 0xFFFF,
   or ``EMUL_CLOCKS`` to its wrap.
 - ``BIST_FAIL`` is read as 1 only in the bit of the macro into which

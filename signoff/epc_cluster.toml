@@ -73,19 +73,13 @@ to = ["u_tile_*.scan_in*"]
 modes = ["func"]
 reason = "a scan chain link from a ring register into a tile, which carries data only in shift mode, where both ends run on scan_clk; in functional mode scan_en holds the tile's scan muxes on their functional inputs"
 
-# Counter limits beyond every bench run. A tile passes at most 16 guard steps unexecuted in an
-# emulated clock, so GUARD_MISS saturates after about 512 emulated clocks, and the upper 48 bits
-# of CYCLES first count after 65,536 execution cycles (256 emulated clocks); the longest run has
-# 10 emulated clocks.
+# A counter limit beyond every bench run. A tile passes at most 16 guard steps unexecuted in an
+# emulated clock, so GUARD_MISS saturates after about 512 emulated clocks; the longest run has
+# about 260 emulated clocks, most of them with no guard step skipped.
 [[coverage.exclude]]
 module = "epc_core_regs"
 text = ["guard_miss_total[16]"]
 reason = "GUARD_MISS saturates at 0xFFFF only after about 512 emulated clocks of skipped guard steps in every tile"
-
-[[coverage.exclude]]
-module = "epc_core_regs"
-text = ["cycle_low == 16'hFFFF"]
-reason = "the carry into the upper 48 bits of CYCLES first comes after 65,536 execution cycles"
 
 # Peak power from the sustained workload, every guard true, between the figures that the run
 # prints once its pipeline is full and before it drains

@@ -174,7 +174,11 @@ module epc_tb;
             "load":         test_load();
             "link":         test_link();
             "control":      test_control();
-            "ring":         test_ring();
+            "ring", "counter_carry": begin
+                if (test_name == "ring")
+                    test_ring();
+                test_counter_carry();
+            end
             "reset_core":   test_reset_core();
             "reset_ring":   test_reset_ring();
             "bist":         test_bist();

@@ -252,6 +252,59 @@ task automatic test_ring();
     ring_collisions();
 endtask
 
+// CYCLES across the carry out of bit 15 (Ring registers, Snapshot rules): a read of 0x08 takes
+// the snapshot of bits 63:16, which holds, while the count runs on, until the next read of 0x08;
+// a write to 0x08 takes none. One run of a small program passes 65,536 execution cycles, with a
+// snapshot taken some 1,500 cycles before the carry and its upper words read some 1,000 after.
+task automatic test_counter_carry();
+    logic [15:0]     value;
+    longint unsigned count_before;
+    longint unsigned carry_cycle;
+    longint unsigned waited;
+    logic [15:0]     status;
+    int              clocks;
+
+    note("counters: CYCLES snapshot across the carry out of bit 15");
+    check_registers();
+    count_before = 64'(model.cycles);
+    if (count_before + 2000 >= 64'd65536)
+        fail($sformatf("counters: %0d execution cycles before the carry run, too close to 65,536",
+                       count_before));
+    clocks = int'((64'd65536 + 64'd2560 - count_before + 64'd255) / 64'd256);
+    load_program(small_program(8));
+    fork
+        run_clocks(clocks);
+        begin
+            wait_status(STATUS_RUNNING, 1'b1, 200, status, waited);
+            // The count reaches 65,536 about that many cycles after the start pulse
+            carry_cycle = start_cycle + (64'd65536 - count_before);
+            wait_until_cycle(carry_cycle - 1500);
+            ring_read_value(RING_CYCLES, value);
+            if (value < 16'hE000)
+                fail($sformatf("counters: CYCLES low word %04h before the carry, expected 0xE000 or more",
+                               value));
+            wait_until_cycle(carry_cycle + 1000);
+            ring_expect_write(RING_CYCLES, 16'hFFFF);
+            for (int i = 1; i < 4; i++)
+                ring_expect_read(RING_CYCLES + 8'(i), 16'h0000);
+            ring_read_value(RING_CYCLES, value);
+            if (value >= 16'h2000)
+                fail($sformatf("counters: CYCLES low word %04h after the carry, expected below 0x2000",
+                               value));
+            ring_expect_read(RING_CYCLES + 8'd1, 16'h0001);
+            ring_expect_read(RING_CYCLES + 8'd2, 16'h0000);
+            ring_expect_read(RING_CYCLES + 8'd3, 16'h0000);
+        end
+    join
+    if (model.cycles < 65536)
+        fail($sformatf("counters: the model counts %0d execution cycles, expected 65,536 or more",
+                       model.cycles));
+    // The snapshot of the last read during the run still holds after it
+    for (int i = 1; i < 4; i++)
+        ring_expect_read(RING_CYCLES + 8'(i), i == 1 ? 16'h0001 : 16'h0000);
+    check_registers();
+endtask
+
 // Steps 254 and 255 run and their rows go to the link. The first start after a core reset
 // loads both rows from send registers that the reset cleared, so those two words are sent
 // unflagged; later ones carry the flag of the executed step.
