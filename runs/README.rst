@@ -600,6 +600,16 @@ and ``closure.rst`` explain.
      - 0
      - 10,750
      - Release run
+   * - eb86612
+     - both
+     - testbench only (``counter_carry`` in run ``ring``), layouts rebuilt by ``make``; sign-off ``--only lock,design,bench,coverage,mutants`` passed at both levels (cluster mutants 29 of 30 and 19 of 20, survivors 22 and 96; tile 29 of 30 and 20 of 20, survivor 3), ``--only gatesim`` 24 of 24 at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Testbench runs
 
 The tile rows ran again at ab7c0a1, whose tool layer changed every stage's
 stamp, with the same figures. The hold ECO row on fb10eab ran the working copy

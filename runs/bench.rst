@@ -13,8 +13,8 @@ Runs
 
 Cycles are core cycles to the end of each run, as it prints them (``FIGURE cycles``). Times are
 the wall times of one pass of ``tools/run_bench.sh`` in Verilator, seed 1, on the bench as it
-stands after commit 52a98f0. The twelve runs took 17.7 s together, after a build of 535 s, on a
-machine shared with other jobs.
+stands after commit eb86612. The twelve runs took 81 s together, after a build of 1,437 s, on a
+machine shared with two other builds and passes of the same bench.
 
 .. list-table::
    :header-rows: 1
@@ -28,73 +28,79 @@ machine shared with other jobs.
    * - ``workload``
      - ten emulated clocks with every lane busy and every guard true (the power workload)
      - 23,216
-     - 2.98
+     - 6.94
      - pass
    * - ``guards``
      - guard distance 7, skipped blocks, guard misses in several tiles in one cycle, a guard
        step that no lane reports, a skipped guard step right after a reported guard, and a
        ``GUARD_MISS`` clear after a nonzero count
-     - 8,162
-     - 0.98
+     - 8,242
+     - 2.45
      - pass
    * - ``exchange``
      - exchange latency, receivers of skipped senders, shared and distinct bits
-     - 11,842
-     - 1.39
+     - 15,762
+     - 4.85
      - pass
    * - ``stores``
      - every net address of every lane written by a result and by a receive and read back,
        most state addresses written, held and read back, and the stores held over stops and
-       core resets
-     - 22,256
-     - 2.70
+       core resets; then ``state_hold``, ``state_update`` and ``net_groups``
+     - 76,713
+     - 21.08
      - pass
    * - ``load``
      - framing errors, a start refused in mid-command, broadcast rows
      - 9,864
-     - 1.13
+     - 2.55
      - pass
    * - ``link``
      - words across a stop, overflow, underrun, discarded words
      - 8,202
-     - 1.02
+     - 1.89
      - pass
    * - ``control``
      - start and stop, refused starts, and a start refused while the last emulated clock
        drains
      - 5,673
-     - 0.66
+     - 1.58
      - pass
    * - ``ring``
      - register map, forwarding, and ring writes that meet a core update of ``FLAGS``,
-       ``DISCARD`` or ``GUARD_MISS`` at one edge
-     - 17,744
-     - 2.03
+       ``DISCARD`` or ``GUARD_MISS`` at one edge; then ``counter_carry``, the ``CYCLES``
+       snapshot across the carry out of bit 15
+     - 85,953
+     - 23.50
      - pass
    * - ``reset_core``
      - core reset alone, requests cut by a core reset, a reset long enough for the ring side
        to abandon a request, both resets held off in test mode
-     - 12,362
-     - 1.42
+     - 31,331
+     - 8.48
      - pass
    * - ``reset_ring``
      - ring reset alone
      - 9,296
-     - 1.09
+     - 2.68
      - pass
    * - ``bist``
      - BIST over every macro, refusals while it runs
-     - 9,002
-     - 1.04
+     - 9,376
+     - 2.14
      - pass
    * - ``bist_stuck``
      - BIST with one stuck bit in one macro
      - 11,131
-     - 1.30
+     - 2.88
      - pass
 
 In the final cluster sign-off the same runs took 31.1 s (``rtl_simulation_s``), and in the final
-tile sign-off 33.1 s, both on the loaded machine. The workload run gives the throughput
+tile sign-off 33.1 s, both on the loaded machine. On eb86612, with ``stores`` and ``ring`` grown
+by their new programs, they took 96.8 s in the cluster's run of ``lock,design,bench,coverage,
+mutants`` and 87.2 s in the tile's, run side by side while the layouts were rebuilt. Sign-off
+notes that over 40 s together makes its gate-level and mutant runs slow; ``counter_carry`` alone
+needs 65,536 execution cycles, since only a core reset sets the count. The gate-level runs of the
+cluster (``--only gatesim`` on the rebuilt layout of eb86612) passed 24 of 24 in 721 s. The workload run gives the throughput
 figures, from ``CONFIG``, ``CYCLES`` and ``EMUL_CLOCKS`` as read over the ring and from the
 flagged share of the link words:
 
@@ -196,6 +202,22 @@ cycles. The tile needs no exclusion.
      - 100% (21)
      - 29 of 30, 96.7%
      - 20 of 20, 100%
+   * - cluster, eb86612
+     - 100% (725)
+     - 100% (312)
+     - 29 of 30, 96.7%
+     - 19 of 20, 95%
+   * - tile, eb86612
+     - 100% (51)
+     - 100% (21)
+     - 29 of 30, 96.7%
+     - 20 of 20, 100%
+
+The eb86612 runs (each with an output folder of its own, at the default draw) left cluster survivors
+22 and 96, and tile survivor 3 (a store group's clock gate enable stuck at 1, which changes
+power alone; record *Power and area recovery*). Cluster mutants 6 and 104 (the ``CYCLES`` snapshot) were caught,
+by ``stores`` and ``ring``; the cluster's coverage leaves out only the ``GUARD_MISS`` saturation,
+2 of 420 points.
 
 The first cluster run left four points uncovered: the ``clock_mux`` arm for ``scan_clk``, the
 two counter limits, and the ring bridge's abandon branch. The test-mode check and the long core
@@ -302,10 +324,11 @@ Survivors and their answers
      - ``epc_sequencer.sv:48``, ``fetch_run`` of sequencer 1 stuck at 1, so tile 1 executes
        step 0 while stopped
      - ``stores``: stops of 300 and 301 cycles, with step 0 toggling state 63; caught
-   * - cluster 103
-     - ``epc_core_regs.sv:189``, the ``CYCLES`` snapshot is taken in every cycle but a read of
+   * - cluster 103 (104 in later draws)
+     - ``epc_core_regs.sv:188``, the ``CYCLES`` snapshot is taken in every cycle but a read of
        0x08
-     - none: the snapshot stays 0 for the first 65,536 execution cycles
+     - ``ring``: a snapshot before the carry out of bit 15, its upper words read after it;
+       ``counter_carry``, caught
    * - cluster 108
      - ``epc_ring_bridge.sv:90``, the core reset count never reaches 7, so no request is
        abandoned
@@ -377,14 +400,31 @@ bit 20 of its tile's flag word in both clocks, while the real RTL passes and the
 
 No mutant run of sign-off has included the two programs yet.
 
+The CYCLES carry
+~~~~~~~~~~~~~~~~
+
+Run ``ring`` now ends with ``counter_carry``, which can also be selected alone. It runs a small
+program past 65,536 execution cycles, reads 0x08 about 1,500 cycles before the carry out of bit
+15, writes 0x08 and reads 0x09 to 0x0B as 0 about 1,000 cycles after the carry while the count
+runs on, then reads 0x08 and 0x09 as 1 and compares the whole count with the model after the
+run. A copy of the RTL with cluster mutant 103 (the snapshot taken in every cycle but a read of
+0x08) passed every run before and fails it now at seed 1, in Verilator and in the four-state
+simulator, while the real RTL passes all twelve runs; ``ring`` grows from 17,744 to 85,953
+cycles::
+
+    counter_carry: ring: read of 0x09 gave 0x0001, expected 0x0000 (mask 0xffff)
+
+Coverage no longer leaves out the ``CYCLES`` carry (``signoff/epc_cluster.toml``).
+
 Misses and what was not checked
 -------------------------------
 
 No run fails, so no miss is left and ``signoff/pending`` holds no row for these checks. These
 points stay unchecked:
 
-- The ``CYCLES`` and ``EMUL_CLOCKS`` snapshots. Their upper words stay 0 for the first 65,536
-  execution cycles, so no run can tell a snapshot from a live read.
+- The ``EMUL_CLOCKS`` snapshot. Its upper word stays 0 for the first 65,536 emulated clocks
+  (16.8 million cycles), so no run can tell the snapshot from a live read. Bits 63:17 of
+  ``CYCLES`` are read only as 0.
 - No run toggles ``scan_clk``. The scan shift simulation covers mode ``shift``.
 
 Rows 254 and 255 in the first start after a core reset were on this list. The specification
